@@ -1,0 +1,29 @@
+# Urchin-BGS splat-and-slice unit: the specification's limits for the hardened unit.
+kind = "block"
+kit = "asap7"
+
+# planned size 20,000 cells; the bar is twice that
+cells = 40000
+
+[limits]
+# 3% per rail in total: 0.5% inside a partition, 2.5% in the top
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw = { fakeram7_64x28 = 0.4 }
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
