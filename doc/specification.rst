@@ -88,8 +88,9 @@ Every vertex starts a frame at zero.
 
 The sums cannot overflow. A cell of area ``A <= 2^k`` gives at most
 ``A * ceil(255 * 1023 / 2^s)``, which is at most ``16 * 260,865 + 2^k`` for
-``k >= 4`` (4,177,936 at 64 x 64 cells) and ``8 * 260,865`` below, both under
-``2^22``. The weight sum holds 4,096 pixels of confidence 255 (1,044,480).
+``k >= 4`` and ``8 * 260,865`` below, both under ``2^22``. Over all legal
+geometries the largest sum the model reaches is 4,173,840, against the limit
+of 4,194,303. The weight sum holds 4,096 pixels of confidence 255 (1,044,480).
 
 The dither replaces the constant half of a rounded shift. With a constant
 half, every product of a cell of equal ``U`` rounds the same way, and the
@@ -123,14 +124,18 @@ word back in place in the normalized form::
     alpha = floor(32768 * W / (W + n * lambda))
     solution U = tU << 4, solution V = tV << 4
 
-A vertex with ``W = 0`` gets ``tU = tV = 512`` and ``alpha = 0``.
+A vertex with ``W = 0`` gets ``tU = tV = 512`` and ``alpha = 0``, also
+when ``lambda`` is 0. Otherwise ``lambda = 0`` gives ``alpha = 32768``.
 ``alpha`` is unsigned 1.15 fixed point (32768 is 1.0). ``n`` counts the
 neighbours ``(x +- 1, y, z)``, ``(x, y +- 1, z)`` and ``(x, y, z +- 1)`` that
 lie inside the 32 x 24 x 8 grid.
 
 The quotient saturates before it is stored, because dithered products let a
-vertex of saturated input reach 1024 (confidence-1 pixels at ``U = 1023``
-with 64 x 64 cells). The base revision keeps ``Q2``, including its lowest
+vertex of saturated input reach 1024. Over a whole dither period the shifted
+products sum exactly, so a vertex that takes all the pixels of its cell gets
+``Q2 = 2046``. A vertex that receives only some of a cell's dither phases can
+reach ``Q2 = 2048``, for example confidence-1 pixels at ``U = 1023`` with
+64 x 64 cells whose dither-0 pixels fall in another luma bin. The base revision keeps ``Q2``, including its lowest
 bit, in the register at the divider output, although only ``Q2 >> 1`` is
 used. Round-half-up is ``(Q2 + 1) >> 1``, so the late change needs only an
 increment and a clamp on registered bits, with no new flops.
@@ -143,10 +148,40 @@ each dithered product differs from ``w U / 2^s`` by less than one, so::
 where ``N`` is the number of pixels with ``w > 0`` at the vertex. The term
 ``2^s N / W`` is ``2^s / w`` for pixels of equal confidence: below 1.1 codes
 at confidence 255 with 64 x 64 cells. A vertex of low weight carries a small
-``alpha`` and is mostly set by its neighbours. For a cell of constant chroma
-the dither errors cancel over each period of ``2^s`` pixels and the target
-error stays within about one code; the reference model measures this
-(``model/bgs_model.py``, ``error_study``).
+``alpha`` and is mostly set by its neighbours. The bound is far from what
+the dither gives in practice, as the model's error study
+(``python3 model/bgs_model.py --error-study``) shows for 64 x 64 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - confidence
+     - chroma
+     - bound
+     - dither, largest error
+     - constant half, largest error
+   * - 1
+     - constant 639 or 640
+     - 257
+     - 0
+     - 128
+   * - 10
+     - constant 639
+     - 26.6
+     - 0
+     - 1
+   * - 1
+     - random, 200 vertices
+     - 257
+     - 3.5
+     - 3.6
+   * - random
+     - random, 200 vertices
+     - 3.0
+     - 1.0
+     - 1.0
+
+The errors are in codes of the 10-bit target.
 
 Normalize is a single stream of 1,536 vertices. Because a bank is a
 single-port memory, the normalized words of plane ``y`` go through a
@@ -220,7 +255,9 @@ The corners are ``i = min(floor(gx), 30)``, ``j = min(floor(gy), 22)``,
     if i < 0:  i = 0,  fx = 0
     if i > 30: i = 30, fx = 256
 
-and likewise ``fy`` with ``ch``, ``Rh`` and the grid row limit 22. For luma,
+and likewise ``fy`` with ``ch``, ``Rh`` and the grid row limit 22. The
+product can be one below the exact fraction (127 for 128 at ``cw = 3``),
+which the model follows. For luma,
 ``k = min(max(L - 64, 0) >> 7, 6)`` and ``fz = min(256, 2 * max(0, L - 64 -
 128 k))``. The reciprocals ``Rw`` and ``Rh`` are computed once per frame.
 
