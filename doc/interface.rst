@@ -190,7 +190,11 @@ read as 0 and ignore writes.
 
 STATUS.BUSY and STATUS.CORE_RESET are the core's state seen through
 synchronizers, so they lag the core by up to three ``fabric_clk`` cycles.
-Other accesses have no wait states.
+Reads and writes have no wait states, except a write to CTRL, which has at
+least one because the slave answers from a flop after it has seen the data.
+STATUS.CORE_RESET resets to 1 with ``hresetn``, so it reads 1 for the first
+two ``fabric_clk`` cycles after the fabric reset even when the core is out
+of reset, and a START in those cycles completes with ERROR.
 
 Start. A write of 1 to CTRL.START waits (``hreadyout`` low) until the core
 answers, for about ten ``fabric_clk`` cycles, and then completes:
@@ -210,9 +214,13 @@ answers, for about ten ``fabric_clk`` cycles, and then completes:
    * - STATUS.CORE_RESET is 1 when the write's address phase is sampled
      - ERROR
      - none
-   * - the core reset takes effect while the start waits
+   * - the core reset reaches the fabric while the start waits, before the
+       core's acknowledge
      - ERROR
      - none
+   * - the core accepts the start and the core reset takes effect after it
+     - OKAY
+     - the frame starts and the reset abandons it
    * - CELL_W or CELL_H outside 2 to 64
      - ERROR
      - none
@@ -220,12 +228,13 @@ answers, for about ten ``fabric_clk`` cycles, and then completes:
      - OKAY
      - none
 
-Every start that completes with OKAY starts exactly one frame. The core
+Every start that completes with OKAY starts exactly one frame, and no start
+that completes with ERROR starts one. The core
 samples GEOMETRY, LAMBDA and ITERATIONS when it accepts the start. Writes to
 them at any other time, during a frame too, apply to the next frame only.
 
 Frame end. When the last slice output of a frame has been transferred,
-BUSY falls and, two to three ``fabric_clk`` cycles later, IRQ_STATUS.DONE is
+BUSY falls and, two to four ``fabric_clk`` cycles later, IRQ_STATUS.DONE is
 set. A DONE write in the same cycle as a frame end leaves DONE set.
 
 Resets
@@ -260,7 +269,7 @@ After the release both streams stay not ready until a new start.
 Fabric reset alone. At the first ``fabric_clk`` edge at which ``hresetn``
 is sampled low, the registers take their reset values, ``irq`` falls and a
 pending start is dropped without a response (AHB-Lite resets the master
-too). The first transfer whose address phase is sampled at the first edge
+too). If the core had already accepted that start, its frame runs. The first transfer whose address phase is sampled at the first edge
 with ``hresetn`` high is served. The core sequencer is not reset: a frame in
 progress runs to its end, and its DONE event is dropped if it arrives during
 the reset. BUSY reads the core's state as before.
@@ -329,7 +338,7 @@ Tile ``bgs_tile``:
    * - ``ctl_valid``, ``ctl_cmd[2:0]``, ``ctl_row[4:0]``
      - in
      - command, one cycle: 1 SPLAT, 2 NORMALIZE, 3 ITERATE, 4 REFILL (row
-       ``ctl_row``), 5 SLICE
+       ``ctl_row``); the top sends SLICE (5) to the unit only
    * - ``ctl_done``
      - out
      - one-cycle pulse when SPLAT (after the flush of row 23), NORMALIZE or

@@ -49,7 +49,7 @@ That gives 40 SRAM macros. Tile ``t`` owns the x-stripe of vertex columns
 ``8t`` to ``8t + 7``.
 
 The tile has one sizing parameter, ``LANES`` (Jacobi vertex lanes, 1 or 2),
-set by the macro ``BGS_LANES`` in ``rtl/bgs_pkg.sv`` (default 1). Two lanes
+set by the macro ``BGS_LANES`` in ``rtl/common/bgs_pkg.sv`` (default 1). Two lanes
 halve the iteration time. The value kept is the one whose placed tile comes
 nearest the estimate of 22,000 cells; the counts are in the run records.
 
@@ -259,7 +259,9 @@ and likewise ``fy`` with ``ch``, ``Rh`` and the grid row limit 22. The
 product can be one below the exact fraction (127 for 128 at ``cw = 3``),
 which the model follows. For luma,
 ``k = min(max(L - 64, 0) >> 7, 6)`` and ``fz = min(256, 2 * max(0, L - 64 -
-128 k))``. The reciprocals ``Rw`` and ``Rh`` are computed once per frame.
+128 k))``. The reciprocals ``Rw`` and ``Rh`` are computed once per frame by
+a sequential divider that starts on the SLICE command and is done 24 cycles
+later, well before the two initial refills end.
 
 The interpolation runs in x, then y, then z, separately for U and V, with::
 
@@ -288,7 +290,9 @@ read their 64 vertices of the row from their banks and return them on the
 refill bus, one word per tile and cycle. In cycle ``c`` (0 to 63) tile ``t``
 sends local vertex ``v = (c + 16 t) mod 64``, where ``v = 16 (2 (x mod 2) +
 z mod 2) + 4 (x div 2) + z div 2`` for local ``x`` and ``z``, so the four
-words of one cycle fall in four different macros. The refill writes begin
+words of one cycle fall in four different macros. The tiles start a refill
+in the same cycle and the top gives every refill path the same depth, so
+the four words of a cycle arrive together. The unit relies on this. The refill writes begin
 only after the last pixel of the old pair has read the cache. The unit
 reports the refill done after its last write, and the edge raises ready.
 A row change costs about 75 cycles. The first two rows are loaded before
