@@ -404,3 +404,49 @@ Splat-and-slice unit ``bgs_splat_slice``:
    * - ``slc_out_valid``, ``slc_out_chroma[19:0]``
      - out
      - slice results, a fixed number of cycles after the input
+
+Partition rules. The top keeps these, and the partitions rely on them:
+
+- One command at a time: the sequencer issues a command only after the last
+  one has finished (its ``ctl_done``, or the unit's ``ctl_done`` for REFILL).
+- The first update of a frame comes at least one cycle after SPLAT at the
+  tile port. ``upd_last`` is only meaningful with ``upd_valid``, and two of
+  them are at least 128 cycles apart because a grid row has at least 128
+  pixels.
+- ``cfg_shift`` is at most 8, which the top's formula guarantees for cells
+  up to 64 x 64.
+- The edge ports join neighbouring tiles with no register stage between the
+  sender's output register and the receiver's input register. With one
+  lane, a tile sends a column in 8 consecutive cycles every 64, starting 62
+  cycles after ITERATE at its port; with two lanes 4 cycles every 32 from
+  cycle 34. A received column is used 3 cycles before the next one arrives,
+  so an added stage would break the exchange.
+- All four tiles receive every command in the same cycle, so their refill
+  words reach the unit in the same cycles.
+
+Tile latencies, from a command at the tile port in cycle ``c``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - LANES 1
+     - LANES 2
+   * - SPLAT
+     - ``ctl_done`` 71 cycles after the port cycle of the update with
+       ``upd_last`` for row 23
+     - same
+   * - NORMALIZE
+     - ``ctl_done`` at ``c + 1628``
+     - ``c + 1628``
+   * - ITERATE
+     - ``ctl_done`` at ``c + 1615``
+     - ``c + 815``
+   * - REFILL
+     - ``rfl_valid`` from ``c + 6`` to ``c + 69``
+     - same
+
+Unit latencies: an update leaves ``upd_*`` one cycle after its pixel is
+captured, a slice result leaves ``slc_out_*`` 8 cycles after its pixel is
+captured, and ``ctl_done`` of a refill is high in the third cycle after the
+last refill word is captured.
