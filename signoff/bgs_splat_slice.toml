@@ -10,6 +10,23 @@ synth = "build/bgs_splat_slice/1_synth.v"
 odb = "build/bgs_splat_slice/6_final.odb"
 gds = "build/bgs_splat_slice/6_final.gds"
 
+# partition port budgets: 60% of the period outside, every port registered
+# inside (Urchin-BGS specification, Partition interfaces); scan ports get
+# half the shift period
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bgs_splat_slice.sdc", "constraints/bgs_splat_slice_scan.sdc"]
@@ -21,6 +38,15 @@ sdc = ["constraints/bgs_splat_slice.sdc", "constraints/bgs_splat_slice_scan.sdc"
 [[macro]]
 name = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.sv"]
+
+# the rest of the design, for the top-level bench that tests the unit in place
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

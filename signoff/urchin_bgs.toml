@@ -11,6 +11,29 @@ synth = "build/urchin_bgs/1_synth.v"
 odb = "build/urchin_bgs/6_final.odb"
 gds = "build/urchin_bgs/6_final.gds"
 
+# the project's own budgets beside the specification's: scan ports get half
+# the shift period, irq the bus budget (a fabric output on the north edge),
+# and every other port, in shift too, the splat budget
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "irq"
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/urchin_bgs.sdc", "constraints/urchin_bgs_scan.sdc"]

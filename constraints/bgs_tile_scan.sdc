@@ -1,0 +1,17 @@
+# Urchin-BGS tile scan ports, read after bgs_tile.sdc
+
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : ""}]
+set core [at_mean_arrival core_clk]
+set scan_budget [expr {[get_property [get_clocks core_clk] period] / 2}]
+
+# Chains, half the period outside
+set_input_delay {*}$core -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# Scan enable, timed only in the flow, where no case analysis holds it
+if {$mode eq ""} {
+    set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
+    set_input_delay {*}$core -min 0 [get_ports scan_en]
+}

@@ -1,0 +1,4 @@
+# continuous integration: the checks of every landing
+.PHONY: ci
+ci:
+	bash tests/ci.sh
