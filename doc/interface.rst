@@ -134,7 +134,8 @@ Registers
 All registers are 32 bits on the AHB-Lite slave. Only word accesses
 (``hsize`` = 2, ``haddr[1:0]`` = 0) to the listed addresses are served; any
 other access gets a two-cycle ERROR response and has no effect. Unlisted bits
-read as 0 and ignore writes.
+read as 0 and ignore writes. A write to the read-only STATUS completes OKAY
+and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +210,7 @@ answers, for about ten ``fabric_clk`` cycles, and then completes:
      - OKAY
      - the frame starts; BUSY reads 1 from the next access on
    * - a frame is running
-     - ERROR
+     - ERROR, after the same wait as an OKAY start
      - none; the running frame goes on
    * - STATUS.CORE_RESET is 1 when the write's address phase is sampled
      - ERROR
@@ -258,7 +259,8 @@ Resets
 Core reset alone. Let ``E0`` be the first ``core_clk`` rising edge at which
 ``core_rst_n`` is sampled low. From edge ``E0 + 3`` the top's core registers
 hold their reset values, so ``splat_ready``, ``slice_in_ready`` and
-``slice_out_valid`` are low after ``E0 + 3``; the partitions are in reset
+``slice_out_valid`` are low after ``E0 + 3`` (a transfer at edge ``E0 + 3``
+itself can still take place); the partitions are in reset
 from ``E0 + 5``. A frame in progress is abandoned: no further output, no
 DONE. Pixels accepted before ``E0 + 3`` are dropped. The fabric registers
 keep their values. STATUS.CORE_RESET reads 1 within three ``fabric_clk``
@@ -269,7 +271,9 @@ After the release both streams stay not ready until a new start.
 Fabric reset alone. At the first ``fabric_clk`` edge at which ``hresetn``
 is sampled low, the registers take their reset values, ``irq`` falls and a
 pending start is dropped without a response (AHB-Lite resets the master
-too). If the core had already accepted that start, its frame runs. The first transfer whose address phase is sampled at the first edge
+too). If the core had already accepted that start, its frame runs, so after
+a fabric reset during a start the master reads STATUS.BUSY to learn whether
+a frame runs. The first transfer whose address phase is sampled at the first edge
 with ``hresetn`` high is served. The core sequencer is not reset: a frame in
 progress runs to its end, and its DONE event is dropped if it arrives during
 the reset. BUSY reads the core's state as before.
