@@ -43,7 +43,7 @@ step cases-current python3 model/gen_cases.py --check
 
 # function at every level
 for level in urchin_bgs bgs_tile bgs_splat_slice; do
-  step "signoff-$level" signoff_check "signoff/$level.toml" "build/ci/$level" --only "${CI_ONLY:-lock,design,bench}"
+  step "signoff-$level" signoff_check "signoff/$level.toml" "build/ci/$level" --only "${CI_ONLY:-lock,design,bench,mutants}"
 done
 
 # the tile through global placement, with its floorplan check and self-test

@@ -1,0 +1,131 @@
+# Urchin-BGS physical flow
+#
+#   make synth LEVEL=bgs_tile        synthesis (Yosys)
+#   make floorplan | pdn | place     later stages, each on the one before
+#   make check-floorplan             floorplan and scan targets on the placed level
+#   make check-floorplan-selftest    the same check on bad inputs, which must fail
+#   make ci-flow                     the tile through global placement, for CI
+#
+# LEVEL is bgs_tile or bgs_splat_slice, LANES is 1 or 2 (tile lanes).
+# Every stage reruns only when the content of its inputs changes.
+
+LEVEL ?= bgs_tile
+LANES ?= 1
+RTL ?= rtl
+
+ifeq ($(LANES),1)
+OUT := build/$(LEVEL)
+else
+OUT := build/$(LEVEL)_l$(LANES)
+endif
+
+SETTINGS := flow/$(LEVEL).tcl
+RTL_FOLDER := $(shell sed -n 's/^set rtl_folder //p' $(SETTINGS))
+RTL_FILES := $(wildcard $(RTL)/common/*.sv) $(wildcard $(RTL)/$(RTL_FOLDER)/*.sv)
+SDC ?= constraints/$(LEVEL).sdc constraints/$(LEVEL)_scan.sdc
+LIB := build/asap7/lib
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+ENV := FLOW_ROOT=$(CURDIR) FLOW_RTL=$(abspath $(RTL)) FLOW_OUT=$(CURDIR)/$(OUT) \
+  FLOW_LIB_DIR=$(CURDIR)/$(LIB) FLOW_SDC="$(abspath $(SDC))" LEVEL=$(LEVEL) LANES=$(LANES)
+TOOLS := 'yosys=$(shell yosys -V)' 'openroad=$(shell openroad -version 2>/dev/null)'
+COMMON := flow/platform.tcl $(SETTINGS) $(TOOLS)
+OPENROAD_COMMON := $(COMMON) flow/views.tcl flow/checks.tcl flow/pins.tcl
+STAMP := flow/stamp.sh
+CHECK_DB ?= $(OUT)/4_place.odb
+
+# a failing stage shows the end of its log
+run = $(ENV) $(1) > $(OUT)/$(2).log 2>&1 || (tail -n 40 $(OUT)/$(2).log; false)
+openroad = $(call run,openroad -no_init -exit flow/$(1).tcl,$(2))
+
+# a stage that fails leaves no output behind
+.DELETE_ON_ERROR:
+
+.PHONY: synth floorplan pdn place check-floorplan check-floorplan-selftest ci-flow FORCE
+
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_floorplan.odb
+pdn: $(OUT)/3_pdn.odb
+place: $(OUT)/4_place.odb $(OUT)/4_place.checked
+
+# run-time copy of the kit's Liberty, unpacked
+$(LIB)/.unpacked:
+	mkdir -p $(LIB)
+	for file in $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[SF][SF]_nldm_2*.lib*; do \
+	  zcat -f $$file > $(LIB)/$$(basename $$file .gz); \
+	done
+	touch $@
+
+# input stamps
+$(OUT)/1_synth.hash: FORCE
+	@$(STAMP) $@ flow/synth.tcl $(COMMON) $(RTL_FILES) LANES=$(LANES)
+
+$(OUT)/2_floorplan.hash: $(OUT)/1_synth.hash FORCE
+	@$(STAMP) $@ $< flow/floorplan.tcl $(OPENROAD_COMMON) $(SDC)
+
+$(OUT)/3_pdn.hash: $(OUT)/2_floorplan.hash FORCE
+	@$(STAMP) $@ $< flow/pdn.tcl $(OPENROAD_COMMON)
+
+$(OUT)/4_place.hash: $(OUT)/3_pdn.hash FORCE
+	@$(STAMP) $@ $< flow/place.tcl flow/image.py $(OPENROAD_COMMON) $(SDC)
+
+$(OUT)/check.hash: FORCE
+	@$(STAMP) $@ flow/check_floorplan.tcl $(OPENROAD_COMMON)
+
+# stages
+$(OUT)/1_synth.v: $(OUT)/1_synth.hash $(LIB)/.unpacked
+	$(call run,yosys -c flow/synth.tcl,1_synth)
+	cat $(OUT)/1_synth.rpt
+
+$(OUT)/2_floorplan.odb: $(OUT)/2_floorplan.hash $(OUT)/1_synth.v
+	$(call openroad,floorplan,2_floorplan)
+	cat $(OUT)/2_floorplan.rpt
+
+$(OUT)/3_pdn.odb: $(OUT)/3_pdn.hash $(OUT)/2_floorplan.odb
+	$(call openroad,pdn,3_pdn)
+	cat $(OUT)/3_pdn.rpt
+
+$(OUT)/4_place.odb: $(OUT)/4_place.hash $(OUT)/3_pdn.odb
+	$(call openroad,place,4_place)
+	cat $(OUT)/4_place.rpt
+
+$(OUT)/4_place.checked: $(OUT)/check.hash $(OUT)/4_place.odb
+	$(call run,FLOW_DB=$(OUT)/4_place.odb openroad -no_init -exit flow/check_floorplan.tcl,4_place_check)
+	grep -E '^(PASS|FAIL)' $(OUT)/4_place_check.log
+	touch $@
+
+check-floorplan: $(CHECK_DB)
+	$(call run,FLOW_DB=$(CHECK_DB) openroad -no_init -exit flow/check_floorplan.tcl,check_floorplan)
+	grep -E '^(PASS|FAIL)' $(OUT)/check_floorplan.log
+
+# Each bad input must make the check fail: a pin group moved to another
+# edge, and a macro turned a quarter.
+check-floorplan-selftest: $(CHECK_DB)
+	! $(ENV) FLOW_DB=$(CHECK_DB) FLOW_SETTINGS_OVERRIDE=$(CURDIR)/flow/selftest/pin_side.tcl \
+	  openroad -no_init -exit flow/check_floorplan.tcl > $(OUT)/selftest_pin_side.log 2>&1
+	grep '^FAIL pins' $(OUT)/selftest_pin_side.log
+	$(ENV) FLOW_DB=$(CHECK_DB) FLOW_BAD_DB=$(OUT)/selftest_rotated.odb \
+	  openroad -no_init -exit flow/selftest/rotate_macro.tcl > $(OUT)/selftest_rotate.log 2>&1
+	! $(ENV) FLOW_DB=$(OUT)/selftest_rotated.odb \
+	  openroad -no_init -exit flow/check_floorplan.tcl > $(OUT)/selftest_rotated.log 2>&1
+	grep '^FAIL macros' $(OUT)/selftest_rotated.log
+	@echo "check-floorplan-selftest: both bad inputs fail the check"
+
+# CI: the tile through global placement, its floorplan check and the self-test
+ci-flow:
+	$(MAKE) LEVEL=bgs_tile LANES=1 build/bgs_tile/4_1_global.checked
+	$(MAKE) LEVEL=bgs_tile LANES=1 CHECK_DB=build/bgs_tile/4_1_global.odb check-floorplan-selftest
+
+$(OUT)/4_1_global.odb: $(OUT)/4_place.hash $(OUT)/3_pdn.odb
+	$(call run,FLOW_STOP=global openroad -no_init -exit flow/place.tcl,4_1_global)
+
+$(OUT)/4_1_global.checked: $(OUT)/check.hash $(OUT)/4_1_global.odb
+	$(call run,FLOW_DB=$(OUT)/4_1_global.odb openroad -no_init -exit flow/check_floorplan.tcl,4_1_global_check)
+	grep -E '^(PASS|FAIL)' $(OUT)/4_1_global_check.log
+	touch $@
+
+# top level (urchin_bgs) and partition views
+include flow/top.mk
+
+# continuous integration
+include tests/ci.mk

@@ -1,0 +1,95 @@
+# Partition views and the top level, urchin_bgs
+#
+#   make views LEVEL=bgs_tile        LEF and SS, TT and FF Liberty of a partition
+#   make top-synth                   the top with its partitions as black boxes
+#   make top-floorplan | top-pdn | top-place
+#
+# VIEW_STAGE names the partition database that the views come from.
+
+VIEW_STAGE ?= 4_place
+VIEW_CORNERS := SS TT FF
+VIEWS := $(OUT)/views
+PARTITIONS := bgs_tile bgs_splat_slice
+
+.PHONY: views top-synth top-floorplan top-pdn top-place
+
+# The views of LEVEL, each written in an OpenROAD session of its own
+views: $(VIEWS)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib)
+
+$(LIB)/.unpacked_tt:
+	mkdir -p $(LIB)
+	for file in $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2*.lib*; do \
+	  zcat -f $$file > $(LIB)/$$(basename $$file .gz); \
+	done
+	touch $@
+
+$(VIEWS)/views.hash: FORCE
+	@$(STAMP) $@ $(OUT)/$(VIEW_STAGE).odb flow/views_partition.tcl flow/views_constraints.tcl \
+	  $(COMMON) flow/views.tcl $(SDC) VIEW_STAGE=$(VIEW_STAGE)
+
+view = $(call run,VIEW_STAGE=$(VIEW_STAGE) VIEW=$(1) openroad -no_init -exit flow/views_partition.tcl,views/$(2))
+
+$(VIEWS)/$(LEVEL).lef: $(VIEWS)/views.hash
+	$(call view,lef,lef)
+
+$(VIEWS)/$(LEVEL)_SS.lib: $(VIEWS)/views.hash $(LIB)/.unpacked
+	$(call view,ss,ss)
+
+$(VIEWS)/$(LEVEL)_TT.lib: $(VIEWS)/views.hash $(LIB)/.unpacked_tt
+	$(call view,tt,tt)
+
+$(VIEWS)/$(LEVEL)_FF.lib: $(VIEWS)/views.hash $(LIB)/.unpacked
+	$(call view,ff,ff)
+
+# top level
+TOP_OUT := build/urchin_bgs
+TOP_SETTINGS := flow/urchin_bgs.tcl
+TOP_RTL := $(wildcard $(RTL)/common/*.sv) $(wildcard $(RTL)/top/*.sv) \
+  $(wildcard $(RTL)/tile/*.sv) $(wildcard $(RTL)/unit/*.sv) $(wildcard $(RTL)/models/*.sv)
+TOP_SDC := constraints/urchin_bgs.sdc constraints/urchin_bgs_scan.sdc
+TILE_OUT := build/bgs_tile$(if $(filter-out 1,$(LANES)),_l$(LANES))
+VIEW_DIRS := $(TILE_OUT)/views build/bgs_splat_slice/views
+TOP_VIEWS := $(foreach partition,$(PARTITIONS),$(foreach dir,$(filter %/$(partition)/views %/$(partition)_l$(LANES)/views,$(VIEW_DIRS)), \
+  $(dir)/$(partition).lef $(dir)/$(partition)_SS.lib $(dir)/$(partition)_FF.lib))
+TOP_ENV := FLOW_ROOT=$(CURDIR) FLOW_RTL=$(abspath $(RTL)) FLOW_OUT=$(CURDIR)/$(TOP_OUT) \
+  FLOW_LIB_DIR=$(CURDIR)/$(LIB) FLOW_SDC="$(abspath $(TOP_SDC))" LEVEL=urchin_bgs LANES=$(LANES) \
+  FLOW_VIEW_DIRS="$(abspath $(VIEW_DIRS))"
+TOP_COMMON := flow/platform.tcl $(TOP_SETTINGS) $(TOOLS)
+TOP_OPENROAD_COMMON := $(TOP_COMMON) flow/views.tcl flow/checks.tcl flow/top_views.tcl \
+  flow/pins.tcl flow/top_pins.tcl $(TOP_VIEWS)
+
+top_run = $(TOP_ENV) $(1) > $(TOP_OUT)/$(2).log 2>&1 || (tail -n 40 $(TOP_OUT)/$(2).log; false)
+top_openroad = $(call top_run,openroad -no_init -threads 4 -exit flow/$(1).tcl,$(2))
+
+top-synth: $(TOP_OUT)/1_synth.v
+top-floorplan: $(TOP_OUT)/2_floorplan.odb
+top-pdn: $(TOP_OUT)/3_pdn.odb
+top-place: $(TOP_OUT)/4_place.odb
+
+$(TOP_OUT)/1_synth.hash: FORCE
+	@$(STAMP) $@ flow/top_synth.tcl $(TOP_COMMON) $(TOP_RTL) LANES=$(LANES)
+
+$(TOP_OUT)/2_floorplan.hash: $(TOP_OUT)/1_synth.hash FORCE
+	@$(STAMP) $@ $< flow/top_floorplan.tcl $(TOP_OPENROAD_COMMON) $(TOP_SDC)
+
+$(TOP_OUT)/3_pdn.hash: $(TOP_OUT)/2_floorplan.hash FORCE
+	@$(STAMP) $@ $< flow/top_pdn.tcl $(TOP_OPENROAD_COMMON)
+
+$(TOP_OUT)/4_place.hash: $(TOP_OUT)/3_pdn.hash FORCE
+	@$(STAMP) $@ $< flow/top_place.tcl flow/image.py $(TOP_OPENROAD_COMMON) $(TOP_SDC)
+
+$(TOP_OUT)/1_synth.v: $(TOP_OUT)/1_synth.hash $(LIB)/.unpacked
+	$(call top_run,yosys -q -l $(TOP_OUT)/1_synth.yosys.log -c flow/top_synth.tcl,1_synth)
+	cat $(TOP_OUT)/1_synth.rpt
+
+$(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/2_floorplan.hash $(TOP_OUT)/1_synth.v
+	$(call top_openroad,top_floorplan,2_floorplan)
+	cat $(TOP_OUT)/2_floorplan.rpt
+
+$(TOP_OUT)/3_pdn.odb: $(TOP_OUT)/3_pdn.hash $(TOP_OUT)/2_floorplan.odb
+	$(call top_openroad,top_pdn,3_pdn)
+	cat $(TOP_OUT)/3_pdn.rpt
+
+$(TOP_OUT)/4_place.odb: $(TOP_OUT)/4_place.hash $(TOP_OUT)/3_pdn.odb
+	$(call top_openroad,top_place,4_place)
+	cat $(TOP_OUT)/4_place.rpt

@@ -1,0 +1,41 @@
+# Views of a hardened partition for the top: abstract LEF, or the Liberty
+# timing model of one corner
+source $::env(FLOW_ROOT)/flow/views.tcl
+set_thread_count 4
+
+set stage $::env(VIEW_STAGE)
+set view $::env(VIEW)
+set views_dir $out/views
+file mkdir $views_dir
+
+read_db $out/$stage.odb
+
+# Abstract. Every layer that the partition uses is blocked over the whole
+# outline, so the top routes across it on M6 and M7 only. The supply pins
+# are the M5 straps.
+if {$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  exit
+}
+
+# Timing model, one corner per session. With two corners loaded, the fast
+# model took the slow clock-to-output.
+set corner $view
+set key [string toupper $corner]
+source $platform_dir/liberty_suppressions.tcl
+foreach lib $corner_libs(ss) {
+  read_liberty [string map [list _SS_ _${key}_] $lib]
+}
+foreach lib $rvt_libs(ss) {
+  read_liberty [string map [list _SS_ _${key}_] $lib]
+}
+foreach master $macro_masters {
+  read_liberty [macro_lib $master]
+}
+
+source $root/flow/views_constraints.tcl
+set_flow_parasitics
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$key -cell_name $design $views_dir/${design}_$key.lib
+puts "timing view $views_dir/${design}_$key.lib from $stage"
