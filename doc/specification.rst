@@ -485,11 +485,13 @@ Floorplan
 Outlines. Each partition's outline comes from its own synthesized area at
 52% starting utilization, counting flops as scan flops and macros at their
 area. For the tile, the macros take 6 x 16.72 x 42 + 2 x 8.36 x 28 =
-4,681 um2, so a square of side ``sqrt((4,681 + A_cells) / 0.52)`` results;
-with 22,000 cells at about 0.13 um2 that is about 120 um. The unit is a 2:1
-rectangle from its own area in the same way, about 120 x 60 um. The top is a
-2:1 rectangle whose width is four tile widths, three 12 um channels and the
-edge margins, about 540 x 270 um.
+4,682 um2 and the cells about 4,050 um2 with one lane, so the core is a
+square of ``sqrt(8,732 / 0.52)``, 129.5 um. The unit's cells take about
+1,900 um2 and its macros 702 um2, which gives a 2:1 core of 100 x 50 um.
+Both are larger and smaller than the plan's first guesses (120 um and
+120 x 60 um) because the tile synthesizes to more cells and the unit to
+fewer than estimated. The top is a 2:1 rectangle whose width is four tile
+widths, three 12 um channels and the edge margins: 581 x 291 um.
 
 Tile. The six banks (16.72 x 42 um, pins on one vertical edge on M4) stand
 two per side on the west and east edges, mirrored so their pin edges face

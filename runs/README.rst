@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at SS with scan flops,
+clock gates, 5% derates and the SDC's uncertainty; hold is with ideal clocks
+until the clock tree exists. Area is placed standard-cell area, macros
+aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold SS / FF (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+     - record
+   * - tile first placement
+     - bgs_tile, LANES 1
+     - place
+     - -0.290
+     - -702.6
+     - +0.008 / -0.015
+     - not run
+     - not run
+     - 4,195
+     - 26,526
+     - 01_trial_partitions_place.rst
+   * - tile placement
+     - bgs_tile, LANES 1
+     - place
+     - -0.002
+     - -0.006
+     - +0.007 / -0.015
+     - not run
+     - not run
+     - 4,152
+     - 26,816
+     - 01_trial_partitions_place.rst
+   * - tile placement, two lanes
+     - bgs_tile, LANES 2
+     - place
+     - -0.002
+     - -0.002
+     - +0.007 / -0.011
+     - not run
+     - not run
+     - 6,011
+     - 37,897
+     - 01_trial_partitions_place.rst
+   * - unit placement
+     - bgs_splat_slice
+     - place
+     - -0.006
+     - -0.020
+     - +0.011 / -0.015
+     - not run
+     - not run
+     - 1,922
+     - 14,633
+     - 01_trial_partitions_place.rst
