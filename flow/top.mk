@@ -9,7 +9,6 @@
 VIEW_STAGE ?= 4_place
 VIEW_CORNERS := SS TT FF
 VIEWS := $(OUT)/views
-PARTITIONS := bgs_tile bgs_splat_slice
 
 .PHONY: views top-synth top-floorplan top-pdn top-place
 
@@ -47,10 +46,11 @@ TOP_SETTINGS := flow/urchin_bgs.tcl
 TOP_RTL := $(wildcard $(RTL)/common/*.sv) $(wildcard $(RTL)/top/*.sv) \
   $(wildcard $(RTL)/tile/*.sv) $(wildcard $(RTL)/unit/*.sv) $(wildcard $(RTL)/models/*.sv)
 TOP_SDC := constraints/urchin_bgs.sdc constraints/urchin_bgs_scan.sdc
-TILE_OUT := build/bgs_tile$(if $(filter-out 1,$(LANES)),_l$(LANES))
-VIEW_DIRS := $(TILE_OUT)/views build/bgs_splat_slice/views
-TOP_VIEWS := $(foreach partition,$(PARTITIONS),$(foreach dir,$(filter %/$(partition)/views %/$(partition)_l$(LANES)/views,$(VIEW_DIRS)), \
-  $(dir)/$(partition).lef $(dir)/$(partition)_SS.lib $(dir)/$(partition)_FF.lib))
+TILE_VIEWS := build/bgs_tile$(if $(filter-out 1,$(LANES)),_l$(LANES))/views
+UNIT_VIEWS := build/bgs_splat_slice/views
+VIEW_DIRS := $(TILE_VIEWS) $(UNIT_VIEWS)
+TOP_VIEWS := $(foreach suffix,.lef _SS.lib _FF.lib,$(TILE_VIEWS)/bgs_tile$(suffix)) \
+  $(foreach suffix,.lef _SS.lib _FF.lib,$(UNIT_VIEWS)/bgs_splat_slice$(suffix))
 TOP_ENV := FLOW_ROOT=$(CURDIR) FLOW_RTL=$(abspath $(RTL)) FLOW_OUT=$(CURDIR)/$(TOP_OUT) \
   FLOW_LIB_DIR=$(CURDIR)/$(LIB) FLOW_SDC="$(abspath $(TOP_SDC))" LEVEL=urchin_bgs LANES=$(LANES) \
   FLOW_VIEW_DIRS="$(abspath $(VIEW_DIRS))"

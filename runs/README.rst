@@ -64,3 +64,14 @@ aside.
      - 1,922
      - 14,633
      - 01_trial_partitions_place.rst
+   * - top placement
+     - urchin_bgs
+     - place
+     - -0.016 (func)
+     - -0.056 (func)
+     - +0.031 / +0.010
+     - not run
+     - not run
+     - 814
+     - 5,190
+     - 02_trial_top_place.rst

@@ -24,8 +24,8 @@ so is the late rounding change. The figures below come from commit
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | tile -2 ps, unit -6 ps WNS placed, ideal clocks | `runs/01_trial_partitions_place.rst` |
-| fabric clock | 500 MHz, asynchronous | top placed, see `runs/` | top placement |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | placed, ideal clocks: tile -2 ps, unit -6 ps, top -16 ps WNS (functional mode) | `runs/01_trial_partitions_place.rst`, `runs/02_trial_top_place.rst` |
+| fabric clock | 500 MHz, asynchronous | top placed, +629 ps WNS | `runs/02_trial_top_place.rst` |
 | iteration time | about 1,600 cycles (goal at most 1,700) | 1,619 cycles | bench `+test=workload` |
 | slice latency | at most 13 cycles | 11 cycles, fixed | bench `+test=workload` |
 | splat overhead per grid row | goal at most 80 cycles | 0 (3,072 cycles for 3,072 pixels) | bench `+test=workload` |
@@ -33,12 +33,18 @@ so is the late rounding change. The figures below come from commit
 | SLVT share | at most 28% of cells | tile 8.5%, unit 7.5%, top 4.7% placed | placement reports |
 | tile cells | about 22,000 placed | 26,816 placed with LANES 1 (37,897 with 2) | `runs/01_trial_partitions_place.rst` |
 | unit cells | about 20,000 placed | 14,633 placed | `runs/01_trial_partitions_place.rst` |
-| top cells of its own | about 10,000 | 4,019 placed | top placement |
+| top cells of its own | about 10,000 | 5,190 placed | `runs/02_trial_top_place.rst` |
 | tile outline | square, 52% start | 129.5 x 129.6 um, 52.0% | floorplan report |
 | unit outline | 2:1, 52% start | 100.0 x 50.0 um, 52.0% | floorplan report |
-| top outline | 2:1, channels at most 12 um | 581.0 x 290.5 um, channels 11.96 um | top floorplan report |
+| top outline | 2:1, channels at most 12 um | 581.0 x 290.5 um, channels 11.96 um | `runs/02_trial_top_place.rst` |
 | mutants | 26 of 30, 14 of 20 in control | pass at every level | CI |
 | hold, IR drop, DRC, LVS, overflow | see the specification | not run yet | |
+
+Open items of this revision: clock trees, routing, GDS and the full
+`signoff` run at every level; the late rounding change; the timing of
+`scan_en` in the flow's own mode, which gets half a 1 ns period at each level
+and misses by 284 ps at the top (neither sign-off mode times it at 1 GHz);
+gate-level simulation, equivalence, crossings and coverage in CI.
 
 `LANES` is 1: its placed tile count is the nearer to the estimate.
 
