@@ -19,8 +19,9 @@ beside the normalizer output.
 **Not signed off.** This is the trial netlist: specification, reference
 model, RTL of every level, testbench, constraints, and the flow through
 placement. Clock trees, routing, GDS and the full sign-off run are open, and
-so is the late rounding change. The figures below come from commit
-`5081491` unless a row names another run; the run records are in `runs/`.
+so is the late rounding change. The figures below come from the RTL of
+commit `ba7b7bb` and the flow of commit `2c8c22b`; each row names its run
+record in `runs/` or the testbench run.
 
 | target | specification | measured | run |
 |---|---|---|---|
