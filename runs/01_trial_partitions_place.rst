@@ -65,7 +65,10 @@ Results
      - +0.011 / -0.015
      - 7.5%
 
-The tile with one lane places at 26,816 cells, 22% over the estimate of
+Both values pass the testbench before the choice: the twelve runs were
+built with Verilator at ``BGS_LANES=2`` outside the sign-off tool and all
+end in BENCH PASS, with an iteration of 819 cycles against 1,619 with one
+lane. The tile with one lane places at 26,816 cells, 22% over the estimate of
 22,000; with two lanes it places at 37,897, 72% over. LANES stays at 1, the
 value whose placed count is nearest the estimate. The unit places at 14,633,
 27% under its estimate of 20,000. Neither count was padded or cut.
