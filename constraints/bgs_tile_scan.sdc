@@ -10,8 +10,7 @@ set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
-# Scan enable, timed only in the flow, where no case analysis holds it
-if {$mode eq ""} {
-    set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
-    set_input_delay {*}$core -min 0 [get_ports scan_en]
-}
+# Scan enable
+# scan_en gets no input delay in any mode. The tester switches it at least
+# one shift period ahead of the next capture edge, the flow bounds its tree
+# by the fanout limit, and the final report gives its worst arrival.

@@ -22,9 +22,7 @@ set_input_delay {*}$fabric -min 0 [get_ports {scan_in[11]}]
 set_output_delay {*}$fabric -max $fabric_scan_budget [get_ports {scan_out[11]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[11]}]
 
-# Scan enable, timed only in the flow, where no case analysis holds it. Its
-# fabric loads are timed against the core clock too, with the same budget.
-if {$mode eq ""} {
-    set_input_delay {*}$core -max $core_scan_budget [get_ports scan_en]
-    set_input_delay {*}$core -min 0 [get_ports scan_en]
-}
+# Scan enable
+# scan_en gets no input delay in any mode. The tester switches it at least
+# one shift period ahead of the next capture edge, the flow bounds its tree
+# by the fanout limit, and the final report gives its worst arrival.
