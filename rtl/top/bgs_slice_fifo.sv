@@ -23,19 +23,23 @@ module bgs_slice_fifo (
   logic [3:0]  read_pointer;
   logic [3:0]  count;
   logic        stored;
-  logic        head_free;
-  logic        head_from_entry;
-  logic        head_from_input;
-  logic        push;
   logic [19:0] entry_head;
+  logic [19:0] head_data;
+
+  // Next state for each value of out_ready
+  logic [1:0]  head_free;
+  logic [1:0]  head_from_entry;
+  logic [1:0]  head_from_input;
+  logic [1:0]  push;
+  logic [1:0]  next_out_valid;
+  logic [3:0]  next_write_pointer [2];
+  logic [3:0]  next_read_pointer [2];
+  logic [3:0]  next_count [2];
 
   assign pop = out_valid & out_ready;
   assign stored = (count != 4'd0);
-  assign head_free = pop | ~out_valid;
-  assign head_from_entry = head_free & stored;
-  assign head_from_input = head_free & ~stored & write_valid;
-  assign push = write_valid & ~head_from_input;
   assign entry_head = entry[read_pointer];
+  assign head_data = stored ? entry_head : write_data;
 
   // entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -57,6 +61,22 @@ module bgs_slice_fifo (
     assign entry[i] = data;
   end
 
+  // slice_out_ready arrives late in the cycle, so the next state is worked
+  // out from the registers for both of its values and out_ready only picks
+  // one at the flops.
+  for (genvar ready = 0; ready < 2; ready++) begin : g_next
+    assign head_free[ready] = (ready == 1) | ~out_valid;
+    assign head_from_entry[ready] = head_free[ready] & stored;
+    assign head_from_input[ready] = head_free[ready] & ~stored & write_valid;
+    assign push[ready] = write_valid & ~head_from_input[ready];
+    assign next_out_valid[ready] = head_free[ready] ? (stored | write_valid) : out_valid;
+    assign next_write_pointer[ready] = !push[ready] ? write_pointer
+        : (write_pointer == 4'(DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
+    assign next_read_pointer[ready] = !head_from_entry[ready] ? read_pointer
+        : (read_pointer == 4'(DEPTH - 1)) ? 4'd0 : read_pointer + 4'd1;
+    assign next_count[ready] = count + 4'(push[ready]) - 4'(head_from_entry[ready]);
+  end
+
   // pointers
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -64,13 +84,9 @@ module bgs_slice_fifo (
       read_pointer <= 4'd0;
       count <= 4'd0;
     end else begin
-      if (push) begin
-        write_pointer <= (write_pointer == 4'(DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
-      end
-      if (head_from_entry) begin
-        read_pointer <= (read_pointer == 4'(DEPTH - 1)) ? 4'd0 : read_pointer + 4'd1;
-      end
-      count <= count + 4'(push) - 4'(head_from_entry);
+      write_pointer <= next_write_pointer[out_ready];
+      read_pointer <= next_read_pointer[out_ready];
+      count <= next_count[out_ready];
     end
   end
 
@@ -79,12 +95,10 @@ module bgs_slice_fifo (
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= head_from_entry | head_from_input | (out_valid & ~pop);
+      out_valid <= next_out_valid[out_ready];
     end
-    if (head_from_entry) begin
-      out_data <= entry_head;
-    end else if (head_from_input) begin
-      out_data <= write_data;
+    if (head_from_entry[out_ready] | head_from_input[out_ready]) begin
+      out_data <= head_data;
     end
   end
 
