@@ -2,6 +2,7 @@
 source $::env(FLOW_ROOT)/flow/views.tcl
 source $root/flow/checks.tcl
 source $root/flow/pins.tcl
+source $root/flow/wire_layers.tcl
 
 read_db $::env(FLOW_DB)
 set block [ord::get_db_block]
@@ -389,16 +390,26 @@ if {[llength $lengths] == $scan_chains
 }
 result scan $faults "$scan_chains chains of $lengths flops, all $flops scan flops on them and on scan_en"
 
-# Routing layers: signal routing set to the settings' layers, ending at M5,
-# and no pin or supply shape above M5.
-set top_level [[[ord::get_db] getTech] findLayer $top_layer]
+# Routing layers: the routed signal wires on the settings' layers, or before
+# routing the layers set in the settings and the database, ending at M5.
+# No pin or supply shape may lie above M5.
+set tech [[ord::get_db] getTech]
+set top_level [$tech findLayer $top_layer]
+lassign [split $signal_layers -] bottom_name top_name
+set bottom_level [[$tech findLayer $bottom_name] getRoutingLevel]
 set faults {}
-if {[lindex [split $signal_layers -] end] ne $top_layer} {
+if {$top_name ne $top_layer} {
   lappend faults "signal layers $signal_layers do not end at $top_layer"
 }
-set routing_top [$block getMaxRoutingLayer]
-if {$routing_top != [$top_level getRoutingLevel]} {
-  lappend faults "the database routes up to level $routing_top"
+lassign [wire_layers $block $bottom_level [$top_level getRoutingLevel]] routed used wire_faults
+if {$routed > 0} {
+  lappend faults {*}$wire_faults
+  set detail "$routed routed signal nets on [join $used {, }]"
+} else {
+  if {[$block getMinRoutingLayer] != $bottom_level || [$block getMaxRoutingLayer] != [$top_level getRoutingLevel]} {
+    lappend faults "the database routes levels [$block getMinRoutingLayer] to [$block getMaxRoutingLayer]"
+  }
+  set detail "signals set to $signal_layers"
 }
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -419,7 +430,7 @@ foreach net [$block getNets] {
     }
   }
 }
-result layers $faults "signals on $signal_layers, pins and supply on M5 at most"
+result layers $faults "$detail, pins and supply on $top_layer at most"
 
 if {$failures > 0} {
   puts "FAIL $failures checks"
