@@ -21,16 +21,19 @@ endif
 
 SETTINGS := flow/$(LEVEL).tcl
 RTL_FOLDER := $(shell sed -n 's/^set rtl_folder //p' $(SETTINGS))
+MACROS := $(shell sed -n 's/^set macro_masters {\(.*\)}/\1/p' $(SETTINGS))
 RTL_FILES := $(wildcard $(RTL)/common/*.sv) $(wildcard $(RTL)/$(RTL_FOLDER)/*.sv)
 SDC ?= constraints/$(LEVEL).sdc constraints/$(LEVEL)_scan.sdc
 LIB := build/asap7/lib
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-ENV := FLOW_ROOT=$(CURDIR) FLOW_RTL=$(abspath $(RTL)) FLOW_OUT=$(CURDIR)/$(OUT) \
+THREADS ?= 8
+ENV := FLOW_THREADS=$(THREADS) FLOW_ROOT=$(CURDIR) FLOW_RTL=$(abspath $(RTL)) FLOW_OUT=$(CURDIR)/$(OUT) \
   FLOW_LIB_DIR=$(CURDIR)/$(LIB) FLOW_SDC="$(abspath $(SDC))" LEVEL=$(LEVEL) LANES=$(LANES)
 TOOLS := 'yosys=$(shell yosys -V)' 'openroad=$(shell openroad -version 2>/dev/null)'
 COMMON := flow/platform.tcl $(SETTINGS) $(TOOLS)
 OPENROAD_COMMON := $(COMMON) flow/views.tcl flow/checks.tcl flow/pins.tcl
+BACKEND := flow/level.tcl flow/backend/platform.tcl flow/backend/$(LEVEL).tcl
 STAMP := flow/stamp.sh
 CHECK_DB ?= $(OUT)/4_place.odb
 
@@ -41,12 +44,17 @@ openroad = $(call run,openroad -no_init -exit flow/$(1).tcl,$(2))
 # a stage that fails leaves no output behind
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn place check-floorplan check-floorplan-selftest ci-flow FORCE
+.PHONY: synth floorplan pdn place cts grt route repair final check-floorplan check-floorplan-selftest ci-flow FORCE
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 pdn: $(OUT)/3_pdn.odb
 place: $(OUT)/4_place.odb $(OUT)/4_place.checked
+cts: $(OUT)/5_1_cts.odb
+grt: $(OUT)/5_2_grt.odb
+route: $(OUT)/5_3_route.odb
+repair: $(OUT)/5_4_repair.odb
+final: $(OUT)/6_final.gds $(OUT)/6_final.png
 
 # run-time copy of the kit's Liberty, unpacked
 $(LIB)/.unpacked:
@@ -55,6 +63,9 @@ $(LIB)/.unpacked:
 	  zcat -f $$file > $(LIB)/$$(basename $$file .gz); \
 	done
 	touch $@
+
+# The partition stages. The top has its own, in flow/top.mk.
+ifneq ($(LEVEL),urchin_bgs)
 
 # input stamps
 $(OUT)/1_synth.hash: FORCE
@@ -69,8 +80,23 @@ $(OUT)/3_pdn.hash: $(OUT)/2_floorplan.hash FORCE
 $(OUT)/4_place.hash: $(OUT)/3_pdn.hash FORCE
 	@$(STAMP) $@ $< flow/place.tcl flow/image.py $(OPENROAD_COMMON) $(SDC)
 
+$(OUT)/5_1_cts.hash: $(OUT)/4_place.hash FORCE
+	@$(STAMP) $@ $< flow/cts.tcl $(BACKEND) $(OPENROAD_COMMON) $(SDC)
+
+$(OUT)/5_2_grt.hash: $(OUT)/5_1_cts.hash FORCE
+	@$(STAMP) $@ $< flow/grt.tcl $(BACKEND) $(OPENROAD_COMMON) $(SDC)
+
+$(OUT)/5_3_route.hash: $(OUT)/5_2_grt.hash FORCE
+	@$(STAMP) $@ $< flow/route.tcl $(BACKEND) $(OPENROAD_COMMON)
+
+$(OUT)/5_4_repair.hash: $(OUT)/5_3_route.hash FORCE
+	@$(STAMP) $@ $< flow/repair.tcl flow/extract.tcl $(BACKEND) $(OPENROAD_COMMON) $(SDC)
+
+$(OUT)/6_final.hash: $(OUT)/5_4_repair.hash FORCE
+	@$(STAMP) $@ $< flow/finish.tcl flow/gds.py flow/image.py $(BACKEND) $(OPENROAD_COMMON) $(SDC)
+
 $(OUT)/check.hash: FORCE
-	@$(STAMP) $@ flow/check_floorplan.tcl $(OPENROAD_COMMON)
+	@$(STAMP) $@ flow/check_floorplan.tcl flow/wire_layers.tcl $(OPENROAD_COMMON)
 
 # stages
 $(OUT)/1_synth.v: $(OUT)/1_synth.hash $(LIB)/.unpacked
@@ -88,6 +114,35 @@ $(OUT)/3_pdn.odb: $(OUT)/3_pdn.hash $(OUT)/2_floorplan.odb
 $(OUT)/4_place.odb: $(OUT)/4_place.hash $(OUT)/3_pdn.odb
 	$(call openroad,place,4_place)
 	cat $(OUT)/4_place.rpt
+
+$(OUT)/5_1_cts.odb: $(OUT)/5_1_cts.hash $(OUT)/4_place.odb
+	$(call openroad,cts,5_1_cts)
+
+$(OUT)/5_2_grt.odb: $(OUT)/5_2_grt.hash $(OUT)/5_1_cts.odb
+	$(call openroad,grt,5_2_grt)
+
+$(OUT)/5_3_route.odb: $(OUT)/5_3_route.hash $(OUT)/5_2_grt.odb
+	$(call openroad,route,5_3_route)
+
+$(OUT)/5_3_route.spef: $(OUT)/5_3_route.odb
+	$(call run,FLOW_DB=$(OUT)/5_3_route.odb FLOW_SPEF=$@ openroad -no_init -exit flow/extract.tcl,5_3_extract)
+
+$(OUT)/5_4_repair.odb: $(OUT)/5_4_repair.hash $(OUT)/5_3_route.odb $(OUT)/5_3_route.spef
+	$(call openroad,repair,5_4_repair)
+
+# Final database, netlist, parasitics, GDS and picture. The SRAMs have no
+# layout in the kit, so their cells stay empty in the GDS.
+$(OUT)/6_final.odb: $(OUT)/6_final.hash $(OUT)/5_4_repair.odb
+	$(call openroad,finish,6_final)
+
+$(OUT)/6_final.gds: $(OUT)/6_final.odb
+	$(call run,$(PYTHON_EXE) flow/gds.py $(PLATFORM)/KLayout/asap7.lyt $(OUT)/6_final.def $@ $(LEVEL) \
+	  "$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach master,$(MACROS),$(PLATFORM)/lef/$(master).lef)" \
+	  "$(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" "fake",6_final_gds)
+
+$(OUT)/6_final.png: $(OUT)/6_final.odb
+	$(call run,$(PYTHON_EXE) flow/image.py $(OUT)/6_final.def $@ $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach master,$(MACROS),$(PLATFORM)/lef/$(master).lef),6_final_png)
 
 $(OUT)/4_place.checked: $(OUT)/check.hash $(OUT)/4_place.odb
 	$(call run,FLOW_DB=$(OUT)/4_place.odb openroad -no_init -exit flow/check_floorplan.tcl,4_place_check)
@@ -111,6 +166,8 @@ check-floorplan-selftest: $(CHECK_DB)
 	grep '^FAIL macros' $(OUT)/selftest_rotated.log
 	@echo "check-floorplan-selftest: both bad inputs fail the check"
 
+endif
+
 # CI: the tile through global placement, its floorplan check and the self-test
 ci-flow:
 	$(MAKE) LEVEL=bgs_tile LANES=1 build/bgs_tile/4_1_global.checked
@@ -126,6 +183,13 @@ $(OUT)/4_1_global.checked: $(OUT)/check.hash $(OUT)/4_1_global.odb
 
 # top level (urchin_bgs) and partition views
 include flow/top.mk
+
+# sign-off and our own checks
+include flow/checks.mk
+include flow/signoff.mk
+include flow/flat.mk
+include tests/reset_x.mk
+include tests/scan.mk
 
 # continuous integration
 include tests/ci.mk

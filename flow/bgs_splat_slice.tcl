@@ -21,17 +21,20 @@ set core_margin 1.08
 # parity 1 and stand flush with the east edge, pins west (R0), so each x
 # lerp takes one macro of each stack at the same height. The channel is
 # sized for the interpolator logic, which sits between the pin edges.
+# Stacked SRAMs stand two rows apart. Abutted, the lowest pin of each
+# upper SRAM broke M4 spacing to the obstruction of the one below.
 set cache_channel 30.0
+set stack_gap 0.54
 set macro_slots {
   fakeram7_64x28 {
-    {{$ux - 2 * $w - $cache_channel} {$cy - 2 * $h} MY}
-    {{$ux - 2 * $w - $cache_channel} {$cy - $h}     MY}
-    {{$ux - 2 * $w - $cache_channel} {$cy}          MY}
-    {{$ux - 2 * $w - $cache_channel} {$cy + $h}     MY}
-    {{$ux - $w}                      {$cy - 2 * $h} R0}
-    {{$ux - $w}                      {$cy - $h}     R0}
-    {{$ux - $w}                      {$cy}          R0}
-    {{$ux - $w}                      {$cy + $h}     R0}
+    {{$ux - 2 * $w - $cache_channel} {$cy - 2 * $h - 1.5 * $stack_gap} MY}
+    {{$ux - 2 * $w - $cache_channel} {$cy - $h - 0.5 * $stack_gap}     MY}
+    {{$ux - 2 * $w - $cache_channel} {$cy + 0.5 * $stack_gap}          MY}
+    {{$ux - 2 * $w - $cache_channel} {$cy + $h + 1.5 * $stack_gap}     MY}
+    {{$ux - $w}                      {$cy - 2 * $h - 1.5 * $stack_gap} R0}
+    {{$ux - $w}                      {$cy - $h - 0.5 * $stack_gap}     R0}
+    {{$ux - $w}                      {$cy + 0.5 * $stack_gap}          R0}
+    {{$ux - $w}                      {$cy + $h + 1.5 * $stack_gap}     R0}
   }
 }
 set macro_orientations {R0 MX MY R180}

@@ -1,7 +1,8 @@
 # Conditions that stop a stage
 
 # constraints: check_setup must report nothing but scan_en, which has no
-# input delay, and the scan-enable pins that only it reaches
+# input delay, and the scan-enable pins of cells and partitions that only
+# it reaches
 proc check_level_setup {file} {
   check_setup -verbose > $file
   set channel [open $file]
@@ -17,7 +18,8 @@ proc check_level_setup {file} {
     if {[string match "*input port*missing set_input_delay*" $heading] && $name eq "scan_en"} {
       continue
     }
-    if {[string match "*unconstrained endpoints*" $heading] && [string match */SE $name]} {
+    if {[string match "*unconstrained endpoints*" $heading]
+        && ([string match */SE $name] || [string match */scan_en $name])} {
       continue
     }
     lappend faults "$heading $name"

@@ -36,17 +36,20 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
+# The core keeps the utilization and the die keeps the aspect ratio, which
+# the top sees. Die height over width is core_aspect, so the core is a
+# little wider than that, by the difference of the margins.
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {sqrt($core_area / $core_aspect)}]
-set rows [expr {int(round($core_width * $core_aspect / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($core_area / $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-
 set margin_x [expr {round($core_margin / $site_width) * $site_width}]
 set margin_y [expr {round($core_margin / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
+set linear [expr {2 * $margin_y / $core_aspect - 2 * $margin_x}]
+set core_height [expr {(-$linear + sqrt($linear * $linear + 4 * $core_area / $core_aspect)) * $core_aspect / 2}]
+set rows [expr {int(round($core_height / $row_height))}]
+set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+set sites [expr {int(round(($die_height / $core_aspect - 2 * $margin_x) / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -72,6 +72,29 @@ proc place_level_pins {args} {
     }
   }
 
+  # Nor on an M5 strap that runs out to the die edge
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} {
+          continue
+        }
+        set x1 [format %.3f [expr {double([$wire xMin]) / $dbu - 0.1}]]
+        set x2 [format %.3f [expr {double([$wire xMax]) / $dbu + 0.1}]]
+        if {[$wire yMin] <= [$die yMin]} {
+          lappend excludes -exclude bottom:$x1-$x2
+        }
+        if {[$wire yMax] >= [$die yMax]} {
+          lappend excludes -exclude top:$x1-$x2
+        }
+      }
+    }
+  }
+
   place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
     {*}$excludes {*}$args
 }

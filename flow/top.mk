@@ -6,12 +6,13 @@
 #
 # VIEW_STAGE names the partition database that the views come from.
 
-VIEW_STAGE ?= 4_place
+VIEW_STAGE ?= 6_final
 VIEW_CORNERS := SS TT FF
 VIEWS := $(OUT)/views
 
-.PHONY: views top-synth top-floorplan top-pdn top-place
+.PHONY: views top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-repair top-final
 
+ifneq ($(LEVEL),urchin_bgs)
 # The views of LEVEL, each written in an OpenROAD session of its own
 views: $(VIEWS)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib)
 
@@ -23,7 +24,7 @@ $(LIB)/.unpacked_tt:
 	touch $@
 
 $(VIEWS)/views.hash: FORCE
-	@$(STAMP) $@ $(OUT)/$(VIEW_STAGE).odb flow/views_partition.tcl flow/views_constraints.tcl \
+	@$(STAMP) $@ $(OUT)/$(VIEW_STAGE).odb $(OUT)/$(VIEW_STAGE).spef flow/views_partition.tcl flow/views_constraints.tcl \
 	  $(COMMON) flow/views.tcl $(SDC) VIEW_STAGE=$(VIEW_STAGE)
 
 view = $(call run,VIEW_STAGE=$(VIEW_STAGE) VIEW=$(1) openroad -no_init -exit flow/views_partition.tcl,views/$(2))
@@ -40,6 +41,8 @@ $(VIEWS)/$(LEVEL)_TT.lib: $(VIEWS)/views.hash $(LIB)/.unpacked_tt
 $(VIEWS)/$(LEVEL)_FF.lib: $(VIEWS)/views.hash $(LIB)/.unpacked
 	$(call view,ff,ff)
 
+endif
+
 # top level
 TOP_OUT := build/urchin_bgs
 TOP_SETTINGS := flow/urchin_bgs.tcl
@@ -51,20 +54,27 @@ UNIT_VIEWS := build/bgs_splat_slice/views
 VIEW_DIRS := $(TILE_VIEWS) $(UNIT_VIEWS)
 TOP_VIEWS := $(foreach suffix,.lef _SS.lib _FF.lib,$(TILE_VIEWS)/bgs_tile$(suffix)) \
   $(foreach suffix,.lef _SS.lib _FF.lib,$(UNIT_VIEWS)/bgs_splat_slice$(suffix))
-TOP_ENV := FLOW_ROOT=$(CURDIR) FLOW_RTL=$(abspath $(RTL)) FLOW_OUT=$(CURDIR)/$(TOP_OUT) \
+TOP_ENV := FLOW_THREADS=$(THREADS) FLOW_ROOT=$(CURDIR) FLOW_RTL=$(abspath $(RTL)) FLOW_OUT=$(CURDIR)/$(TOP_OUT) \
   FLOW_LIB_DIR=$(CURDIR)/$(LIB) FLOW_SDC="$(abspath $(TOP_SDC))" LEVEL=urchin_bgs LANES=$(LANES) \
   FLOW_VIEW_DIRS="$(abspath $(VIEW_DIRS))"
 TOP_COMMON := flow/platform.tcl $(TOP_SETTINGS) $(TOOLS)
 TOP_OPENROAD_COMMON := $(TOP_COMMON) flow/views.tcl flow/checks.tcl flow/top_views.tcl \
   flow/pins.tcl flow/top_pins.tcl $(TOP_VIEWS)
 
+TOP_BACKEND := flow/level.tcl flow/backend/platform.tcl flow/backend/urchin_bgs.tcl
+
 top_run = $(TOP_ENV) $(1) > $(TOP_OUT)/$(2).log 2>&1 || (tail -n 40 $(TOP_OUT)/$(2).log; false)
-top_openroad = $(call top_run,openroad -no_init -threads 4 -exit flow/$(1).tcl,$(2))
+top_openroad = $(call top_run,openroad -no_init -exit flow/$(1).tcl,$(2))
 
 top-synth: $(TOP_OUT)/1_synth.v
 top-floorplan: $(TOP_OUT)/2_floorplan.odb
 top-pdn: $(TOP_OUT)/3_pdn.odb
 top-place: $(TOP_OUT)/4_place.odb
+top-cts: $(TOP_OUT)/5_1_cts.odb
+top-grt: $(TOP_OUT)/5_2_grt.odb
+top-route: $(TOP_OUT)/5_3_route.odb
+top-repair: $(TOP_OUT)/5_4_repair.odb
+top-final: $(TOP_OUT)/6_final.gds $(TOP_OUT)/6_final.png
 
 $(TOP_OUT)/1_synth.hash: FORCE
 	@$(STAMP) $@ flow/top_synth.tcl $(TOP_COMMON) $(TOP_RTL) LANES=$(LANES)
@@ -77,6 +87,22 @@ $(TOP_OUT)/3_pdn.hash: $(TOP_OUT)/2_floorplan.hash FORCE
 
 $(TOP_OUT)/4_place.hash: $(TOP_OUT)/3_pdn.hash FORCE
 	@$(STAMP) $@ $< flow/top_place.tcl flow/image.py $(TOP_OPENROAD_COMMON) $(TOP_SDC)
+
+$(TOP_OUT)/5_1_cts.hash: $(TOP_OUT)/4_place.hash FORCE
+	@$(STAMP) $@ $< flow/cts.tcl $(TOP_BACKEND) $(TOP_OPENROAD_COMMON) $(TOP_SDC)
+
+$(TOP_OUT)/5_2_grt.hash: $(TOP_OUT)/5_1_cts.hash FORCE
+	@$(STAMP) $@ $< flow/grt.tcl $(TOP_BACKEND) $(TOP_OPENROAD_COMMON) $(TOP_SDC)
+
+$(TOP_OUT)/5_3_route.hash: $(TOP_OUT)/5_2_grt.hash FORCE
+	@$(STAMP) $@ $< flow/route.tcl $(TOP_BACKEND) $(TOP_OPENROAD_COMMON)
+
+$(TOP_OUT)/5_4_repair.hash: $(TOP_OUT)/5_3_route.hash FORCE
+	@$(STAMP) $@ $< flow/repair.tcl flow/extract.tcl $(TOP_BACKEND) $(TOP_OPENROAD_COMMON) $(TOP_SDC)
+
+$(TOP_OUT)/6_final.hash: $(TOP_OUT)/5_4_repair.hash FORCE
+	@$(STAMP) $@ $< flow/finish.tcl $(TOP_BACKEND) flow/gds.py flow/image.py $(TOP_OPENROAD_COMMON) $(TOP_SDC) \
+	  $(foreach dir,$(VIEW_DIRS),$(dir)/../6_final.gds)
 
 $(TOP_OUT)/1_synth.v: $(TOP_OUT)/1_synth.hash $(LIB)/.unpacked
 	$(call top_run,yosys -q -l $(TOP_OUT)/1_synth.yosys.log -c flow/top_synth.tcl,1_synth)
@@ -93,3 +119,34 @@ $(TOP_OUT)/3_pdn.odb: $(TOP_OUT)/3_pdn.hash $(TOP_OUT)/2_floorplan.odb
 $(TOP_OUT)/4_place.odb: $(TOP_OUT)/4_place.hash $(TOP_OUT)/3_pdn.odb
 	$(call top_openroad,top_place,4_place)
 	cat $(TOP_OUT)/4_place.rpt
+
+$(TOP_OUT)/5_1_cts.odb: $(TOP_OUT)/5_1_cts.hash $(TOP_OUT)/4_place.odb
+	$(call top_openroad,cts,5_1_cts)
+
+$(TOP_OUT)/5_2_grt.odb: $(TOP_OUT)/5_2_grt.hash $(TOP_OUT)/5_1_cts.odb
+	$(call top_openroad,grt,5_2_grt)
+
+$(TOP_OUT)/5_3_route.odb: $(TOP_OUT)/5_3_route.hash $(TOP_OUT)/5_2_grt.odb
+	$(call top_openroad,route,5_3_route)
+
+$(TOP_OUT)/5_3_route.spef: $(TOP_OUT)/5_3_route.odb
+	$(call top_run,FLOW_DB=$(TOP_OUT)/5_3_route.odb FLOW_SPEF=$@ openroad -no_init -exit flow/extract.tcl,5_3_extract)
+
+$(TOP_OUT)/5_4_repair.odb: $(TOP_OUT)/5_4_repair.hash $(TOP_OUT)/5_3_route.odb $(TOP_OUT)/5_3_route.spef
+	$(call top_openroad,repair,5_4_repair)
+
+$(TOP_OUT)/6_final.odb: $(TOP_OUT)/6_final.hash $(TOP_OUT)/5_4_repair.odb
+	$(call top_openroad,finish,6_final)
+
+# The partitions' own GDS fill their cells, and their SRAMs stay empty.
+TOP_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(TILE_VIEWS)/bgs_tile.lef $(UNIT_VIEWS)/bgs_splat_slice.lef
+
+$(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb
+	$(call top_run,$(PYTHON_EXE) flow/gds.py $(PLATFORM)/KLayout/asap7.lyt $(TOP_OUT)/6_final.def $@ urchin_bgs \
+	  "$(TOP_LEFS)" "$(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  $(TILE_VIEWS)/../6_final.gds $(UNIT_VIEWS)/../6_final.gds" "fake",6_final_gds)
+
+$(TOP_OUT)/6_final.png: $(TOP_OUT)/6_final.odb
+	$(call top_run,$(PYTHON_EXE) flow/image.py $(TOP_OUT)/6_final.def $@ $(TOP_LEFS),6_final_png)

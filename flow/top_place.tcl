@@ -171,14 +171,6 @@ estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-
-# With scan_en free, the scan_en paths to the partitions stay hundreds of ps
-# short, because the top and partition SDCs each give it half the period,
-# and repair spends its passes on them. A second pass with scan_en held low
-# as in the functional mode then repairs the functional paths.
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin
-unset_case_analysis [get_ports scan_en]
 detailed_placement
 
 # check_placement stops on a vector range error while regions are in the

@@ -1,7 +1,6 @@
 # Libraries, corners and settings of a top-level OpenROAD stage, with the
 # partitions read from their own views
 source $::env(FLOW_ROOT)/flow/views.tcl
-set_thread_count 4
 
 # view folder of each partition
 foreach partition $partitions {

@@ -7,7 +7,7 @@ source $root/flow/$::env(LEVEL).tcl
 if {[info exists ::env(FLOW_SETTINGS_OVERRIDE)]} {
   source $::env(FLOW_SETTINGS_OVERRIDE)
 }
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # slow corner for setup, fast corner for hold
 proc read_timing_views {} {

@@ -1,7 +1,6 @@
 # Views of a hardened partition for the top: abstract LEF, or the Liberty
 # timing model of one corner
 source $::env(FLOW_ROOT)/flow/views.tcl
-set_thread_count 4
 
 set stage $::env(VIEW_STAGE)
 set view $::env(VIEW)
@@ -33,9 +32,24 @@ foreach master $macro_masters {
   read_liberty [macro_lib $master]
 }
 
-source $root/flow/views_constraints.tcl
-set_flow_parasitics
-estimate_parasitics -placement
+# A routed stage is read with its tree and extracted parasitics, a stage
+# after the tree with estimates, and a placed one with ideal clocks.
+if {[file exists $out/$stage.spef]} {
+  set ::clock_tree_built 1
+  source $root/flow/views_constraints.tcl
+  set_propagated_clock [all_clocks]
+  read_spef $out/$stage.spef
+} elseif {[string match 5_* $stage]} {
+  set ::clock_tree_built 1
+  source $root/flow/views_constraints.tcl
+  set_propagated_clock [all_clocks]
+  set_flow_parasitics
+  estimate_parasitics -placement
+} else {
+  source $root/flow/views_constraints.tcl
+  set_flow_parasitics
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$key -cell_name $design $views_dir/${design}_$key.lib
 puts "timing view $views_dir/${design}_$key.lib from $stage"

@@ -43,7 +43,7 @@ step cases-current python3 model/gen_cases.py --check
 
 # function at every level
 for level in urchin_bgs bgs_tile bgs_splat_slice; do
-  step "signoff-$level" signoff_check "signoff/$level.toml" "build/ci/$level" --only "${CI_ONLY:-lock,design,bench,mutants}"
+  step "signoff-$level" signoff_check "signoff/$level.toml" "build/ci/$level" --only "${CI_ONLY:-lock,design,bench,coverage,mutants}"
 done
 
 # the tile through global placement, with its floorplan check and self-test
@@ -55,6 +55,12 @@ step synth-bgs_splat_slice make synth LEVEL=bgs_splat_slice
 step early-bgs_splat_slice signoff_check signoff/bgs_splat_slice.toml build/ci/early_bgs_splat_slice --early build/bgs_splat_slice/1_synth.v
 step synth-urchin_bgs make top-synth
 step early-urchin_bgs signoff_check signoff/urchin_bgs.toml build/ci/early_urchin_bgs --early build/urchin_bgs/1_synth.v
+
+# no control output unknown after reset, on each synthesized netlist
+for level in bgs_tile bgs_splat_slice urchin_bgs; do
+  step "reset-x-$level" make reset-x-check LEVEL=$level
+done
+step reset-x-selftest make reset-x-check-selftest LEVEL=bgs_tile
 
 echo
 for name in "${failures[@]}"; do

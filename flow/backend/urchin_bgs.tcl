@@ -1,0 +1,21 @@
+# Clock tree and routing settings of the top
+
+set clock_layers M4-M7
+set clock_tree_options -no_insertion_delay
+set gate_clock_levels 2
+set clock_macro_masters $partitions
+set macro_clock_levels 10
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set cts_setup_margin 10
+set hold_margin 10
+set route_setup_margin 5
+set route_hold_margin 5
+set route_adjustments {M2 0.3 M3 0.15 M4 0.1 M5 0.1 M6 0.05 M7 0.05}
+
+# Channels between the tiles, for the global-route overflow check
+set partition_channels {
+  {tile01 {bgs_tile 0} {bgs_tile 1}}
+  {tile12 {bgs_tile 1} {bgs_tile 2}}
+  {tile23 {bgs_tile 2} {bgs_tile 3}}
+}
+set route_end_iteration 10

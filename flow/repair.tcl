@@ -1,0 +1,85 @@
+# Timing repair on the routed database, with extracted parasitics
+source $::env(FLOW_ROOT)/flow/level.tcl
+source $root/flow/checks.tcl
+
+read_db $out/5_3_route.odb
+read_level_timing_views
+set_flow_derates
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_flow_dont_use
+set_flow_parasitics
+
+set block [ord::get_db_block]
+set start_time [clock seconds]
+
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/5_3_route.spef
+}
+
+proc ns {value} {
+  return [format %.3f [expr {$value / [sta::time_sta_ui 1e-9]}]]
+}
+set before_setup [sta::worst_slack -corner ss -max]
+set before_hold [sta::worst_slack -corner ff -min]
+
+# cells as routed
+set routed {}
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
+detailed_placement
+
+# Every net on a cell that is new, resized or moved loses its wires, so
+# that the router connects it again.
+set changed 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $out/5_4_repair_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
+write_db $out/5_4_repair_unfilled.odb
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_level_supplies
+
+set violations 0
+if {[file exists $out/5_4_repair_drc.rpt]} {
+  set channel [open $out/5_4_repair_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+set report [open $out/5_4_repair.rpt w]
+puts $report "routed             setup [ns $before_setup] ns (ss), hold [ns $before_hold] ns (ff), extracted"
+puts $report "cells changed      $changed, nets rerouted [dict size $touched]"
+puts $report "router violations  $violations"
+puts $report "run time           [expr {[clock seconds] - $start_time}] s"
+close $report
+puts [exec cat $out/5_4_repair.rpt]
+
+write_db $out/5_4_repair.odb

@@ -1,0 +1,66 @@
+# Sign-off of every level from a clean checkout
+#
+#   make signoff          the flow to GDS, the views, the signoff command at
+#                         every level and our own checks
+#   make check-channels LEVEL=...           global-route overflow per channel
+#   make check-channels-selftest LEVEL=...  the same on a planted marker
+
+LEVELS := bgs_tile bgs_splat_slice urchin_bgs
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff signoff-flow signoff-run signoff-checks check-channels check-channels-selftest
+
+# global-route overflow in each channel
+CHANNEL_DIR = $(if $(filter urchin_bgs,$(LEVEL)),$(TOP_OUT),$(OUT))
+CHANNEL_ENV = $(if $(filter urchin_bgs,$(LEVEL)),$(TOP_ENV),$(ENV))
+
+check-channels:
+	mkdir -p $(CHANNEL_DIR)/checks
+	$(CHANNEL_ENV) FLOW_DB=$(CHANNEL_DIR)/5_2_grt.odb FLOW_MARKERS=$(CHANNEL_DIR)/5_2_congestion.rpt \
+	  openroad -no_init -exit flow/check_channels.tcl > $(CHANNEL_DIR)/checks/channels.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)|congested' $(CHANNEL_DIR)/checks/channels.log; test $$status -eq 0
+
+# A marker in the middle of the first channel must fail the check.
+check-channels-selftest:
+	mkdir -p $(CHANNEL_DIR)/checks
+	$(CHANNEL_ENV) FLOW_DB=$(CHANNEL_DIR)/5_2_grt.odb FLOW_MARKERS=$(CHANNEL_DIR)/5_2_congestion.rpt \
+	  FLOW_BAD_MARKERS=$(CHANNEL_DIR)/checks/planted_markers.rpt \
+	  openroad -no_init -exit flow/selftest/plant_marker.tcl > $(CHANNEL_DIR)/checks/plant_marker.log 2>&1
+	! $(CHANNEL_ENV) FLOW_DB=$(CHANNEL_DIR)/5_2_grt.odb FLOW_MARKERS=$(CHANNEL_DIR)/checks/planted_markers.rpt \
+	  openroad -no_init -exit flow/check_channels.tcl > $(CHANNEL_DIR)/checks/channels_selftest.log 2>&1
+	grep '^FAIL channel' $(CHANNEL_DIR)/checks/channels_selftest.log
+	@echo "check-channels-selftest: the planted marker fails the check"
+
+# the flow to GDS, partitions first, with their views for the top
+signoff-flow:
+	$(MAKE) final views LEVEL=bgs_tile
+	$(MAKE) final views LEVEL=bgs_splat_slice
+	$(MAKE) top-final
+
+# The command's verdict is recorded for each level and mode. OPEN and FAIL
+# leave the rest of the run going, and the summary below reports them.
+signoff-run: signoff-flow
+	mkdir -p build/signoff
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > build/signoff/$$level.log 2>&1; \
+	  tail -n 1 build/signoff/$$level.log; \
+	done
+
+signoff-checks: signoff-flow
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) scan-check LEVEL=$$level || status=1; \
+	  $(MAKE) reset-x-check LEVEL=$$level || status=1; \
+	  $(MAKE) reset-x-check LEVEL=$$level NETLIST=build/$$level/6_final.v || status=1; \
+	  $(MAKE) check-slvt LEVEL=$$level || status=1; \
+	  $(MAKE) check-channels LEVEL=$$level || status=1; \
+	done; \
+	$(MAKE) check-floorplan LEVEL=bgs_tile || status=1; \
+	$(MAKE) check-floorplan LEVEL=bgs_splat_slice || status=1; \
+	$(MAKE) check-floorplan-top DB=$(TOP_OUT)/6_final.odb || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	test $$status -eq 0
+
+signoff: signoff-run signoff-checks
+	@for level in $(LEVELS); do tail -n 1 build/signoff/$$level.log; done
+	@! grep -l '^SIGNOFF \(FAIL\|ERROR\)' $(foreach level,$(LEVELS),build/signoff/$(level).log)
