@@ -75,3 +75,36 @@ aside.
      - 814
      - 5,190
      - 02_trial_top_place.rst
+   * - tile clock tree and global route
+     - bgs_tile, LANES 1
+     - global route
+     - -0.236
+     - -10.855
+     - +0.006 / -0.013
+     - 0
+     - not run
+     - not read
+     - 31,225
+     - 03_first_full_pass.rst
+   * - unit clock tree and global route
+     - bgs_splat_slice
+     - global route
+     - -0.063
+     - -0.795
+     - +0.021 / +0.001
+     - 0
+     - 0 router markers
+     - not read
+     - 16,133
+     - 03_first_full_pass.rst
+   * - top placement on routed-stage views
+     - urchin_bgs
+     - place
+     - -0.012 (func)
+     - -0.029 (func)
+     - +0.029 / +0.010
+     - not run
+     - not run
+     - 766
+     - 4,751
+     - 03_first_full_pass.rst

@@ -10,42 +10,62 @@ SRAM macros.
 
 ![placed tile](runs/tile_l1_place.png)
 
-The placed tile: six banks on the west, east and south edges, the two
-delay-line register files at the north centre, and the ECO region (hatched)
-beside the normalizer output.
+The placed tile (trial netlist): six banks on the west, east and south
+edges, the two delay-line register files at the north centre, and the ECO
+region (hatched) beside the normalizer output.
 
 ## Status
 
-**Not signed off.** This is the trial netlist: specification, reference
-model, RTL of every level, testbench, constraints, and the flow through
-placement. Clock trees, routing, GDS and the full sign-off run are open, and
-so is the late rounding change. The figures below come from the RTL of
-commit `ba7b7bb` and the flow of commit `2c8c22b`; each row names its run
-record in `runs/` or the testbench run.
+**Not signed off.** The first full pass (clock trees, routing, GDS and
+sign-off at every level) is under way and not complete. The flow now runs
+every stage to GDS (`make final`, `make views`, `make top-*`, and
+`make signoff` for all levels with the own checks), but in this revision:
+
+- the unit is routed with no router marker and has a GDS; see the table
+  for its figures;
+- the tile is routed through the detailed router's passes and its repair
+  and GDS are not yet on record;
+- the top is placed, but its clock tree is not built: both attempts so far
+  missed badly at the partition boundary (`runs/03_first_full_pass.rst`);
+- no `signoff run` covers a whole level yet, flat timing has not run, and
+  `signoff/pending` does not exist, since the misses are not all measured.
+
+RTL freeze is declared at commit `86c7132` (the rounding revision under
+`BGS_ROUND`, after the slice FIFO change of `10c403f`). Coverage, measured
+by `signoff run --only coverage` and now part of CI: tile 100% lines and
+100% branches, unit 100% and 99.0%, top 100% and 99.8% (the one branch
+never taken is the saturation of a slice result at 1023, in
+`unit_interpolate.sv`).
+
+Figures below name their run: the bench, the run records in `runs/`, or the
+stage reports under `build/`, from the flow of commit `fa7871a`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | placed, ideal clocks: tile -2 ps, unit -6 ps, top -16 ps WNS (functional mode) | `runs/01_trial_partitions_place.rst`, `runs/02_trial_top_place.rst` |
-| fabric clock | 500 MHz, asynchronous | top placed, +629 ps WNS | `runs/02_trial_top_place.rst` |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | unit routed and repaired: see `runs/03_first_full_pass.rst`; tile -236 ps at global route; top -12 ps placed | `runs/03_first_full_pass.rst` |
+| fabric clock | 500 MHz, asynchronous | top placed, +629 ps | `runs/02_trial_top_place.rst` |
 | iteration time | about 1,600 cycles (goal at most 1,700) | 1,619 cycles | bench `+test=workload` |
 | slice latency | at most 13 cycles | 11 cycles, fixed | bench `+test=workload` |
 | splat overhead per grid row | goal at most 80 cycles | 0 (3,072 cycles for 3,072 pixels) | bench `+test=workload` |
 | slice overhead per grid row | about 64, goal at most 80 cycles | 70.6 (4,766 cycles for 3,072 pixels) | bench `+test=workload` |
-| SLVT share | at most 28% of cells | tile 8.5%, unit 7.5%, top 4.7% placed | placement reports |
-| tile cells | about 22,000 placed | 26,816 placed with LANES 1 (37,897 with 2) | `runs/01_trial_partitions_place.rst` |
-| unit cells | about 20,000 placed | 14,633 placed | `runs/01_trial_partitions_place.rst` |
-| top cells of its own | about 10,000 | 5,190 placed | `runs/02_trial_top_place.rst` |
-| tile outline | square, 52% start | 129.5 x 129.6 um, 52.0% | floorplan report |
-| unit outline | 2:1, 52% start | 100.0 x 50.0 um, 52.0% | floorplan report |
-| top outline | 2:1, channels at most 12 um | 581.0 x 290.5 um, channels 11.96 um | `runs/02_trial_top_place.rst` |
+| SLVT share | at most 28% of cells | tile 8.4%, unit 7.1%, top 2.0% placed | placement reports |
+| tile cells | about 22,000 placed | 26,643 placed, 31,225 after the clock tree and 3,804 hold buffers | `runs/03_first_full_pass.rst` |
+| unit cells | about 20,000 placed | 14,648 placed, 16,133 after the clock tree and 1,393 hold buffers | `runs/03_first_full_pass.rst` |
+| top cells of its own | about 10,000 | 4,751 placed | `runs/03_first_full_pass.rst` |
+| tile outline | square, 52% start | 131.76 x 131.76 um die, 52.0% | floorplan report |
+| unit outline | 2:1, 52% start | 103.14 x 51.57 um die, 52.0% | floorplan report |
+| top outline | 2:1, channels at most 12 um | 581.0 x 290.5 um, channels 11.96 um | `check-floorplan-top` on the placed top |
+| global-route overflow | none in any macro channel | none in the unit or the tile (0 overflow on every layer) | global-route logs |
 | mutants | 26 of 30, 14 of 20 in control | pass at every level | CI |
-| hold, IR drop, DRC, LVS, overflow | see the specification | not run yet | |
+| coverage | 90% of lines and branches | see above | CI |
+| hold, IR drop, DRC, LVS | see the specification | not run yet | |
 
-Open items of this revision: clock trees, routing, GDS and the full
-`signoff` run at every level; the late rounding change; the timing of
-`scan_en` in the flow's own mode, which gets half a 1 ns period at each level
-and misses by 284 ps at the top (neither sign-off mode times it at 1 GHz);
-gate-level simulation, equivalence, crossings and coverage in CI.
+Open items: the top's clock tree and the balance of its partition pins;
+the tile's clock skew (190 ps between its earliest and latest registers);
+routing, repair and GDS of the tile and the top; views from the routed
+partitions; the whole `signoff run` at every level and mode with the misses
+in `signoff/pending`; flat timing; the trial of the rounding change on the
+routed tile.
 
 `LANES` is 1: its placed tile count is the nearer to the estimate.
 
@@ -55,9 +75,14 @@ gate-level simulation, equivalence, crossings and coverage in CI.
 
 `.ci/run` installs what is missing and calls it. It runs the model's
 self-test, checks the committed test cases against their generator, runs
-`signoff run --only lock,design,bench,mutants` at every level, takes the
-tile through global placement with its floorplan check and the check's
-self-test, and runs `signoff run --early` on every level.
+`signoff run --only lock,design,bench,coverage,mutants` at every level,
+takes the tile through global placement with its floorplan check and the
+check's self-test, runs `signoff run --early` on every level, and runs the
+four-state reset check on every synthesized netlist and its self-test.
+
+`make signoff` is the full run: every level to GDS, the views, `signoff
+run` at every level, and the own checks of `flow/README.rst` (floorplan,
+SLVT share, channel overflow, scan shift, reset X, flat timing).
 
 ## Layout of the repository
 
