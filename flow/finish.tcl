@@ -51,36 +51,14 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set wire 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    set wire [expr {$wire + [odb::dbWire_getLength [$net getWire]]}]
-  }
-}
-
-# Worst arrival of scan_en at any pin, which is timed in no mode
-set scan_en_arrival 0.0
-set scan_en_port [get_ports -quiet scan_en]
-if {[llength $scan_en_port] > 0} {
-  set_input_delay -clock core_clk 0 $scan_en_port
-  set path [lindex [find_timing_paths -from $scan_en_port -path_delay max -corner ss] 0]
-  set scan_en_arrival [ns [get_property [lindex [get_property $path points] end] arrival]]
-  remove_input_delay $scan_en_port
-}
-
 set report [open $out/6_final.rpt w]
 puts $report [format "placed cells       %d (%.1f um2, no tap, fill or decap)" $placed $cell_area]
 puts $report [format "utilization        %.2f %% (cells, taps and macros over the core)" [expr {100 * $all_area / $core_area}]]
 puts $report [format "SLVT share         %.2f %% (%d cells)" [expr {100.0 * $slvt / $placed}] $slvt]
-puts $report [format "wire length        %.0f um" [expr {$wire / double($dbu)}]]
 puts $report "setup WNS ss       [ns [sta::worst_slack -corner ss -max]] ns"
 puts $report "setup TNS ss       [ns [sta::total_negative_slack -corner ss -max]] ns"
 puts $report "hold WNS ss        [ns [sta::worst_slack -corner ss -min]] ns"
 puts $report "hold WNS ff        [ns [sta::worst_slack -corner ff -min]] ns"
-puts $report "scan_en arrival    $scan_en_arrival ns (ss, unconstrained)"
 close $report
 puts [exec cat $out/6_final.rpt]
 report_clock_skew -scenes ss > $out/6_final_skew.rpt
@@ -89,3 +67,18 @@ report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew capac
   -format full_clock_expanded > $out/6_final_setup_paths.rpt
 report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded \
   > $out/6_final_hold_paths.rpt
+
+# Worst arrival of scan_en at any pin, which is timed in no mode. The
+# input delay that measures it stays, so this comes last.
+set scan_en_arrival 0.0
+set scan_en_port [get_ports -quiet scan_en]
+if {[llength $scan_en_port] > 0} {
+  set_input_delay -clock core_clk 0 $scan_en_port
+  set path [lindex [find_timing_paths -from $scan_en_port -path_delay max -corner ss] 0]
+  set scan_en_arrival [ns [get_property [lindex [get_property $path points] end] arrival]]
+}
+
+set report [open $out/6_final.rpt a]
+puts $report "scan_en arrival    $scan_en_arrival ns (ss, with no input delay)"
+close $report
+puts "scan_en arrival $scan_en_arrival ns"
