@@ -68,8 +68,8 @@ foreach value [list $utilization $with_taps] {
 }
 result utilization $faults [format "%.2f %% cells and macros, %.2f %% with taps, at the floorplan" $utilization $with_taps]
 
-# outline
-set aspect [expr {double([$core dy]) / [$core dx]}]
+# outline: the die, which the top places, keeps the aspect ratio
+set aspect [expr {double([$die dy]) / [$die dx]}]
 set faults {}
 if {abs($aspect - $core_aspect) > 0.01 * $core_aspect} {
   lappend faults [format "height over width %.4f, not %.4f" $aspect $core_aspect]
@@ -77,7 +77,7 @@ if {abs($aspect - $core_aspect) > 0.01 * $core_aspect} {
 if {[$core xMin] < [$die xMin] || [$core yMin] < [$die yMin] || [$core xMax] > [$die xMax] || [$core yMax] > [$die yMax]} {
   lappend faults "core outside the die"
 }
-result outline $faults [format "core %.3f x %.3f um, height over width %.4f" [um [$core dx]] [um [$core dy]] $aspect]
+result outline $faults [format "die %.3f x %.3f um, height over width %.4f" [um [$die dx]] [um [$die dy]] $aspect]
 
 # macros: count, orientation, inside the core, apart
 set faults {}

@@ -189,3 +189,37 @@ change.
 Not run in this pass: the whole ``signoff run`` at any level, flat timing,
 the scan and reset checks on final netlists, IR drop, DRC and LVS, and the
 trial of the rounding change.
+
+Unit sign-off
+-------------
+
+The unit's final database (flow of commit ``fa7871a`` with the final-stage
+fix after it) was judged by ``signoff run`` in three parts:
+``--only placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``,
+``--only structure,size,equiv,crossings,power,ir`` and ``--only drc,lvs``.
+The function checks (lock, design, bench, coverage, mutants) pass in CI.
+gatesim, rtl and the project checks were not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - placement, macros, grid, routing, electrical, parasitics, corners, sdc, constrained, exceptions, size, equiv, crossings, power, lvs
+     - pass (routing: no marker, no open or short; lvs traces metal and vias only, as ASAP7 has no deck)
+   * - slack
+     - hold -3.07 ps at FF in func and shift, one scan path into ``corner[37]/SI``; setup met at SS
+   * - clocks
+     - port skew 54 ps at SS in func against 50 ps, 15 of 258 port registers
+   * - structure
+     - 11 unread inputs (``ctl_row[4:1]``, ``spl_luma[6:0]``) not listed under ``[[allow]]``
+   * - ir
+     - 0.60% on VDD and 0.56% on VSS against 0.5%, at ``u_cache3``
+   * - drc
+     - not finished when this record was written
+
+Own checks on the same database all pass: scan shift (645 and 645 flops,
+both inverting), reset X on the final netlist, SLVT share 6.6% of 16,898
+cells, no congested gcell in any of the four cache channels, and the
+floorplan check (die 103.14 x 51.57 um, 0.5000). The four misses stand in
+``signoff/pending``.
