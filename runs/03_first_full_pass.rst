@@ -190,6 +190,16 @@ Not run in this pass: the whole ``signoff run`` at any level, flat timing,
 the scan and reset checks on final netlists, IR drop, DRC and LVS, and the
 trial of the rounding change.
 
+Tile after routing
+------------------
+
+Detailed routing of the tile took 48 minutes on 10 threads and left 13
+markers (spacing and shorts on M2 to M5, one cut spacing on V4), all within
+1 um of the north-east pin corner of ``u_bank5``, the south-centre bank that
+faces east. Extraction gave -244 ps at SS into the register files'
+``wdata_in``; the repair stage took it to -101 ps by resizing 257 cells,
+with 15 hold buffers, before routing the changed nets again.
+
 Unit sign-off
 -------------
 

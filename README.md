@@ -21,14 +21,24 @@ sign-off at every level) is under way and not complete. The flow now runs
 every stage to GDS (`make final`, `make views`, `make top-*`, and
 `make signoff` for all levels with the own checks), but in this revision:
 
-- the unit is routed with no router marker and has a GDS; see the table
-  for its figures;
-- the tile is routed through the detailed router's passes and its repair
-  and GDS are not yet on record;
+- the unit is routed with no router marker, repaired and streamed to GDS,
+  and `signoff run` has judged it in three parts: four misses (hold by
+  3 ps, port skew by 4 ps, 11 unread inputs not yet listed, IR drop 0.60%
+  against 0.5%) stand in `signoff/pending`; DRC, gatesim and rtl were not
+  finished or not run (`runs/03_first_full_pass.rst`);
+- the tile is routed (13 router markers at one corner of `u_bank5`) and
+  its repair on the routed database is running; its GDS and sign-off are
+  not on record;
 - the top is placed, but its clock tree is not built: both attempts so far
-  missed badly at the partition boundary (`runs/03_first_full_pass.rst`);
-- no `signoff run` covers a whole level yet, flat timing has not run, and
-  `signoff/pending` does not exist, since the misses are not all measured.
+  missed badly at the partition boundary;
+- flat timing and the whole `signoff run` at the tile and the top have not
+  run.
+
+![routed unit](runs/unit_final.png)
+
+The routed splat-and-slice unit: the two stacks of four cache SRAMs with
+their channel, the splat logic on the west and the slice interpolator
+around the stacks.
 
 RTL freeze is declared at commit `86c7132` (the rounding revision under
 `BGS_ROUND`, after the slice FIFO change of `10c403f`). Coverage, measured
@@ -42,7 +52,7 @@ stage reports under `build/`, from the flow of commit `fa7871a`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | unit routed and repaired: see `runs/03_first_full_pass.rst`; tile -236 ps at global route; top -12 ps placed | `runs/03_first_full_pass.rst` |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | unit routed: setup met at SS, hold -3 ps at FF (signoff); tile -101 ps after repair on the routed database; top -12 ps placed | `runs/03_first_full_pass.rst` |
 | fabric clock | 500 MHz, asynchronous | top placed, +629 ps | `runs/02_trial_top_place.rst` |
 | iteration time | about 1,600 cycles (goal at most 1,700) | 1,619 cycles | bench `+test=workload` |
 | slice latency | at most 13 cycles | 11 cycles, fixed | bench `+test=workload` |
@@ -55,17 +65,19 @@ stage reports under `build/`, from the flow of commit `fa7871a`.
 | tile outline | square, 52% start | 131.76 x 131.76 um die, 52.0% | floorplan report |
 | unit outline | 2:1, 52% start | 103.14 x 51.57 um die, 52.0% | floorplan report |
 | top outline | 2:1, channels at most 12 um | 581.0 x 290.5 um, channels 11.96 um | `check-floorplan-top` on the placed top |
-| global-route overflow | none in any macro channel | none in the unit or the tile (0 overflow on every layer) | global-route logs |
+| global-route overflow | none in any macro channel | none in the unit's four channels (`check-channels`) or anywhere in the tile | `check-channels`, global-route logs |
 | mutants | 26 of 30, 14 of 20 in control | pass at every level | CI |
 | coverage | 90% of lines and branches | see above | CI |
-| hold, IR drop, DRC, LVS | see the specification | not run yet | |
+| IR drop | 0.5% in a partition | unit 0.60% VDD, 0.56% VSS | signoff `ir` |
+| LVS | clean | unit clean (metal and vias traced to the cell pins) | signoff `lvs` |
+| DRC | clean | not finished | |
 
 Open items: the top's clock tree and the balance of its partition pins;
 the tile's clock skew (190 ps between its earliest and latest registers);
-routing, repair and GDS of the tile and the top; views from the routed
-partitions; the whole `signoff run` at every level and mode with the misses
-in `signoff/pending`; flat timing; the trial of the rounding change on the
-routed tile.
+the tile's GDS and the top's routing and GDS; views from the routed
+partitions; the whole `signoff run` at the tile and the top, and the rest
+of the unit's; the unit's four misses; flat timing; the trial of the
+rounding change on the routed tile.
 
 `LANES` is 1: its placed tile count is the nearer to the estimate.
 
