@@ -24,11 +24,11 @@ every stage to GDS (`make final`, `make views`, `make top-*`, and
 - the unit is routed with no router marker, repaired and streamed to GDS,
   and `signoff run` has judged it in three parts: four misses (hold by
   3 ps, port skew by 4 ps, 11 unread inputs not yet listed, IR drop 0.60%
-  against 0.5%) stand in `signoff/pending`; DRC, gatesim and rtl were not
-  finished or not run (`runs/03_first_full_pass.rst`);
-- the tile is routed (13 router markers at one corner of `u_bank5`) and
-  its repair on the routed database is running; its GDS and sign-off are
-  not on record;
+  against 0.5%) stand in `signoff/pending`; DRC and LVS pass, and gatesim
+  and rtl were not run (`runs/03_first_full_pass.rst`);
+- the tile is routed and repaired on the routed database (4 router
+  markers left, setup -101 ps at SS before the changed nets were routed
+  again); its GDS and sign-off are not on record;
 - the top is placed, but its clock tree is not built: both attempts so far
   missed badly at the partition boundary;
 - flat timing and the whole `signoff run` at the tile and the top have not
@@ -70,7 +70,7 @@ stage reports under `build/`, from the flow of commit `fa7871a`.
 | coverage | 90% of lines and branches | see above | CI |
 | IR drop | 0.5% in a partition | unit 0.60% VDD, 0.56% VSS | signoff `ir` |
 | LVS | clean | unit clean (metal and vias traced to the cell pins) | signoff `lvs` |
-| DRC | clean | not finished | |
+| DRC | clean | unit clean | signoff `drc` |
 
 Open items: the top's clock tree and the balance of its partition pins;
 the tile's clock skew (190 ps between its earliest and latest registers);
