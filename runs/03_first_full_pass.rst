@@ -200,7 +200,9 @@ faces east. Extraction gave -244 ps at SS into the register files'
 ``wdata_in``; the repair stage took it to -101 ps by resizing 257 cells,
 with 15 hold buffers, before routing the changed nets again. That route
 (275 cells changed, 589 nets rerouted, 41 minutes in all) ended with 4
-markers.
+markers. The final report of the tile reads 33,024 cells (56.1%
+utilization, 7.4% SLVT), setup -193 ps and TNS -1.357 ns at SS, hold
++5 ps at FF in the flow's own two-corner session, and scan_en at 2.099 ns.
 
 Unit sign-off
 -------------

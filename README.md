@@ -26,9 +26,9 @@ every stage to GDS (`make final`, `make views`, `make top-*`, and
   3 ps, port skew by 4 ps, 11 unread inputs not yet listed, IR drop 0.60%
   against 0.5%) stand in `signoff/pending`; DRC and LVS pass, and gatesim
   and rtl were not run (`runs/03_first_full_pass.rst`);
-- the tile is routed and repaired on the routed database (4 router
-  markers left, setup -101 ps at SS before the changed nets were routed
-  again); its GDS and sign-off are not on record;
+- the tile is routed and repaired on the routed database: 4 router
+  markers, setup -193 ps at SS and hold +5 ps at FF in its final report,
+  33,024 cells; its GDS and `signoff run` are not on record;
 - the top is placed, but its clock tree is not built: both attempts so far
   missed badly at the partition boundary;
 - flat timing and the whole `signoff run` at the tile and the top have not
@@ -52,7 +52,7 @@ stage reports under `build/`, from the flow of commit `fa7871a`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | unit routed: setup met at SS, hold -3 ps at FF (signoff); tile -101 ps after repair on the routed database; top -12 ps placed | `runs/03_first_full_pass.rst` |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | unit routed: setup met at SS, hold -3 ps at FF (signoff); tile -193 ps in its final report; top -12 ps placed | `runs/03_first_full_pass.rst` |
 | fabric clock | 500 MHz, asynchronous | top placed, +629 ps | `runs/02_trial_top_place.rst` |
 | iteration time | about 1,600 cycles (goal at most 1,700) | 1,619 cycles | bench `+test=workload` |
 | slice latency | at most 13 cycles | 11 cycles, fixed | bench `+test=workload` |
