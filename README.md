@@ -18,17 +18,16 @@ pins on the east and west edges.
 ## Status
 
 **Not signed off.** Every level is routed and streamed to GDS. `signoff
-run` has judged the tile and the unit in full in both modes (SIGNOFF OPEN
-at both: every miss stands in `signoff/pending` with its figure), and the
-top in two runs, `drc` (passed) and every other check but `record`, whose
-misses stand there too. Flat timing has run at every mode and corner. The
-top has no run with `--record` yet.
+run --record` has judged every level in full in both modes, and each says
+SIGNOFF OPEN: every miss stands in `signoff/pending` with its figure
+(rows of `runs/signoff.csv`). Flat timing has run at every mode and
+corner.
 
 | level | cells | setup WNS SS | hold WNS FF | verdict | misses on the pending list |
 |---|---|---|---|---|---|
 | `bgs_splat_slice` | 16,898 | met | -3 ps | OPEN | hold 3 ps on one scan path, port skew 54 ps against 50, IR (tool row) |
-| `bgs_tile` | 33,024 | -193 ps | +5 ps | OPEN (the run on record says FAIL on a pending row since removed) | setup, port skew 119 ps, 24 slew pins, 3 router markers, IR (tool row) |
-| `urchin_bgs` | 7,453 own | -86 ps | -0.16 ps | all misses listed; `record` not run | setup on `slice_out_ready`, port skew 97 ps, clock slew 81 ps at TT, 5 slew pins, IR 13.5% against 2.5%, levels |
+| `bgs_tile` | 33,024 | -193 ps | +5 ps | OPEN | setup, port skew 119 ps, 24 slew pins, 3 router markers, IR (tool row) |
+| `urchin_bgs` | 7,453 own | -86 ps | -0.16 ps | OPEN | setup on `slice_out_ready`, port skew 97 ps, clock slew 81 ps at TT, 5 slew pins, IR 13.5% against 2.5%, levels |
 
 The IR rows are marked as the command's: `power.macro_mw` is added to each
 SRAM's own Liberty power, while the specification takes the figure as the
@@ -50,9 +49,9 @@ tile 100% lines and 100% branches, unit 100% and 99.0%, top 100% and
 solution never exceeds 16,368, and saturation needs 16,376.
 
 Figures below name their run. The tile and unit figures are their full
-`signoff run` on the final databases of commit `6bda5dd`'s flow (the
-rows in `runs/signoff.csv`); the top's are from the flow of commit
-`c71346e`.
+`signoff run` on the final databases of commit `6bda5dd`'s flow, and
+the top's are from the flow of commit `c71346e`, judged by its full run
+(the rows in `runs/signoff.csv`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -82,7 +81,7 @@ Open items: the tile's setup miss and port skew (the gate move above is
 the first fix), its three router markers at `u_bank5`; the unit's hold and
 port skew; an own IR check in place of the tool row; the top's setup on
 `slice_out_ready`, its port skew and clock slew, its IR drop at the tiles
-(13.5%, read with the added macro power) and a run with `--record`; the shift-mode hold misses that only flat timing shows, at the
+(13.5%, read with the added macro power); the shift-mode hold misses that only flat timing shows, at the
 top's scan inputs into the tiles; the repair on placement estimates at
 global route, which made the top worse each time; a tile-level bench that
 can see clock-gate enables, which would kill six of the tile's mutant
