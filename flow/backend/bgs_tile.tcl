@@ -5,7 +5,9 @@
 set clock_layers M4-M5
 set macro_clock_levels 2
 set clock_tree_options -no_insertion_delay
-set gate_clock_levels 2
+# The tile's three gated trees are as deep as the free one below their
+# gates, so the gates hang four levels up the builder's tree.
+set gate_clock_levels 4
 set cts_setup_margin 10
 set hold_margin 10
 set route_setup_margin 5
