@@ -527,14 +527,24 @@ macro to reach its M4 supply pins; their supply pins are the M5 straps. The
 top adds M6 and M7 straps, which join the partitions' M5 straps, and an M8
 and M9 mesh for supply only. The static IR-drop limit of 3% per rail is
 shared as 0.5% inside a partition, fed at its M5 straps, and 2.5% in the top,
-fed at points that stand for the chip's bumps. We take the bumps on a 40 um
-grid, VDD and VSS alternating along every row and column, so each rail has
-a bump every 80 um along a row and 57 um away on the diagonal. Each bump is
-a 16 um pad over an M9 strap pair and joins its own rail's strap, which
-gives the feed points: four points on that strap's centre line under the
-pad. ``make bumps`` writes them from the top's grid. Macro power is taken as
+fed at points that stand for the chip's bumps. Macro power is taken as
 1.2 mW per ``fakeram_256x64``, 0.6 mW per ``fakeregfile_64x64`` and 0.4 mW
 per ``fakeram7_64x28``.
+
+We take the bumps on a 40 um grid, VDD and VSS alternating along every row
+and column, so each rail has a bump every 80 um along a row and 57 um away
+on the diagonal. Each bump is a 16 um pad that joins every M9 strap of its
+own rail under it, and the feed points are on those straps' centre lines
+under the pad, 4 um apart. ``make bumps`` writes them from the top's grid.
+
+The top's grid is sized for about 210 mW over 0.17 mm2. M9 is 0.4 ohm a
+square in the extraction rules, so a strap pair on a 40 um pitch carried
+each bump's current 20 um along a 1.6 um strap and dropped 13% in all. The
+mesh is therefore a 1.6 um strap pair every 10 um on both M8 and M9, and M7
+straps stand every 10.8 um. The drop analysis draws a partition's current
+from the middle of its M5 straps, so the M6 pitch divides the distance
+between the tile row's middle and the unit's (103.7 um into ten) and a pair
+straddles both middle rows. The top then reads 1.8% before its own cells.
 
 Clock structure
 ---------------

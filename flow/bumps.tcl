@@ -1,9 +1,8 @@
 # Supply bumps of the top as feed points for the sign-off's IR drop
 #
 # The package's bumps stand on a square grid, VDD and VSS alternating along
-# every row and column. Each bump is a pad over the M9 mesh and lands on the
-# M9 strap of its own rail under the pad. The feed points of a bump are
-# points on that strap's centre line within the pad.
+# every row and column. Each bump is a pad over the M9 mesh and lands on
+# every M9 strap of its own rail under the pad.
 set bump_pitch 40.0
 set pad_size 16.0
 set feed_step 4.0
@@ -26,6 +25,7 @@ foreach rail {VDD VSS} {
       if {[$box getDX] > [$box getDY]} {
         error "bumps: an M9 strap of $rail runs across, not upright"
       }
+      set strap_width [expr {double([$box getDX]) / $dbu}]
       lappend straps($rail) [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
         [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
     }
@@ -35,44 +35,40 @@ foreach rail {VDD VSS} {
   }
 }
 
-# Grid columns stand on the strap pairs, so every bump has its rail's strap
-# under it. Rows are centred on the die.
-set columns [lsort -real [lmap strap $straps(VDD) {lindex $strap 0}]]
+# The bump grid is centred on the die. A pad feeds every strap of its own
+# rail that runs under it, at points on the strap's centre line.
+set columns [expr {int(floor(($die_width - $pad_size) / $bump_pitch)) + 1}]
+set column_offset [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
 set rows [expr {int(floor(($die_height - $pad_size) / $bump_pitch)) + 1}]
 set row_offset [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
-set count(VDD) 0
-set count(VSS) 0
 foreach rail {VDD VSS} {
+  set count($rail) 0
   set points($rail) {}
 }
 for {set row 0} {$row < $rows} {incr row} {
   set y [expr {$row_offset + $row * $bump_pitch}]
-  set column 0
-  foreach x $columns {
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$column_offset + $column * $bump_pitch}]
     set rail [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
-    incr column
-
-    # the rail's strap nearest the bump centre
-    set best ""
+    set fed 0
     foreach strap $straps($rail) {
-      set distance [expr {abs([lindex $strap 0] - $x)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $strap
-        set best_distance $distance
+      lassign $strap strap_x strap_bottom strap_top
+      if {abs($strap_x - $x) > $pad_size / 2 - $strap_width / 2} {
+        continue
+      }
+      incr fed
+      for {set offset [expr {-$pad_size / 2 + $feed_step / 2}]} {$offset < $pad_size / 2} \
+          {set offset [expr {$offset + $feed_step}]} {
+        set feed_y [expr {$y + $offset}]
+        if {$feed_y > $strap_bottom && $feed_y < $strap_top} {
+          lappend points($rail) [format {["M9", %.3f, %.3f]} $strap_x $feed_y]
+        }
       }
     }
-    if {$best_distance > $pad_size / 2} {
+    if {$fed == 0} {
       error "bumps: no $rail strap under the bump at ($x, $y)"
     }
-    lassign $best strap_x strap_bottom strap_top
     incr count($rail)
-    for {set offset [expr {-$pad_size / 2 + $feed_step / 2}]} {$offset < $pad_size / 2} \
-        {set offset [expr {$offset + $feed_step}]} {
-      set feed_y [expr {$y + $offset}]
-      if {$feed_y > $strap_bottom && $feed_y < $strap_top} {
-        lappend points($rail) [format {["M9", %.3f, %.3f]} $strap_x $feed_y]
-      }
-    }
   }
 }
 
@@ -88,4 +84,4 @@ foreach rail {VDD VSS} {
   puts $channel "\]"
 }
 close $channel
-puts "bumps: $count(VDD) VDD and $count(VSS) VSS, $rows rows of [llength $columns], written to $::env(FLOW_BUMPS)"
+puts "bumps: $count(VDD) VDD and $count(VSS) VSS, $rows rows of $columns, written to $::env(FLOW_BUMPS)"

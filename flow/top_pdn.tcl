@@ -20,6 +20,34 @@ add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch [expr {2 * $row_hei
 add_pdn_stripe -grid top -layer M5 -width $own_strap_width -spacing $own_strap_spacing \
   -pitch $own_strap_pitch -offset $own_strap_offset
 
+# The drop analysis draws each partition's current from the middle of its
+# M5 straps, about 2.6 mA a strap in a tile, and an M6 pair 5 um away from
+# there cost 1.3% of drop. So a pair straddles the middle row of every
+# partition: the pitch divides the distance between the rows, and the
+# offset centres a pair on them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set middles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend middles [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+}
+set middles [lsort -unique -real $middles]
+set m6_strap_pitch $m6_nominal_pitch
+if {[llength $middles] > 1} {
+  set span [expr {[lindex $middles end] - [lindex $middles 0]}]
+  set m6_strap_pitch [expr {$span / max(1, round($span / $m6_nominal_pitch))}]
+}
+set grid_step 0.004
+set m6_strap_pitch [expr {round($m6_strap_pitch / $grid_step) * $grid_step}]
+set pair_middle [expr {[lindex $middles 0] - $core_bottom - ($m6_strap_width + $m6_strap_spacing) / 2.0}]
+set m6_strap_offset [expr {round(fmod($pair_middle, $m6_strap_pitch) / $grid_step) * $grid_step}]
+puts [format "M6 straps: pitch %.3f, offset %.3f, partition middle rows %s" \
+  $m6_strap_pitch $m6_strap_offset $middles]
+
 # straps over the whole core
 add_pdn_stripe -grid top -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
   -pitch $m6_strap_pitch -offset $m6_strap_offset
