@@ -53,9 +53,12 @@ namespace eval partition_clock {
     set dbu [$block getDbUnitsPerMicron]
     set input ""
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
         set input $iterm
       }
+    }
+    if {$input eq ""} {
+      error "partition clock: no clock input on [$inst getName]"
     }
     set net [$input getNet]
     lassign [$inst getLocation] x y
@@ -273,9 +276,13 @@ namespace eval top_tree {
   }
 
   # Delay for the early children of a net, then the same below each child.
-  # Returns the number of delay cells added.
+  # Registers straight on the net count as one more child: when they are
+  # early, they move to a delay cell of their own. Returns the number of
+  # delay cells added.
   proc balance {net arrivals step master} {
     set children {}
+    set direct {}
+    set direct_sum 0.0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -283,6 +290,11 @@ namespace eval top_tree {
       set inst [$iterm getInst]
       set name [[$inst getMaster] getName]
       if {![string match BUF* $name] && ![string match ICG* $name]} {
+        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne "" && $pin ne "NULL" && [dict exists $arrivals [sta::get_full_name $pin]]} {
+          lappend direct $iterm
+          set direct_sum [expr {$direct_sum + [dict get $arrivals [sta::get_full_name $pin]]}]
+        }
         continue
       }
       set below [output_net $inst]
@@ -297,8 +309,38 @@ namespace eval top_tree {
     if {[llength $children] == 0} {
       return 0
     }
-    set latest [tcl::mathfunc::max {*}[lmap child $children {lindex $child 2}]]
+    set means [lmap child $children {lindex $child 2}]
+    if {[llength $direct] > 0} {
+      set direct_mean [expr {$direct_sum / [llength $direct]}]
+      lappend means $direct_mean
+    }
+    set latest [tcl::mathfunc::max {*}$means]
     set added 0
+    if {[llength $direct] > 0} {
+      set cells [expr {int(round(($latest - $direct_mean) / $step))}]
+      if {$cells > 0} {
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        set x 0.0
+        set y 0.0
+        foreach iterm $direct {
+          lassign [[$iterm getInst] getLocation] ix iy
+          set x [expr {$x + double($ix) / $dbu}]
+          set y [expr {$y + double($iy) / $dbu}]
+        }
+        set x [expr {$x / [llength $direct]}]
+        set y [expr {$y / [llength $direct]}]
+        lassign [partition_clock::buffer $master $x $y $net partition_clock_delay] leaf leaf_net
+        foreach iterm $direct {
+          $iterm disconnect
+          $iterm connect $leaf_net
+        }
+        for {set k 1} {$k < $cells} {incr k} {
+          partition_clock::delay_before $leaf $master
+        }
+        incr added $cells
+      }
+    }
     foreach child $children {
       lassign $child inst below mean
       set cells [expr {int(round(($latest - $mean) / $step))}]

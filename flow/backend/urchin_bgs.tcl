@@ -25,3 +25,12 @@ set partition_channels {
   {tile23 {bgs_tile 2} {bgs_tile 3}}
 }
 set route_end_iteration 10
+
+# Every repair after the tree keeps 10% of slew and load in hand: the top's
+# long nets came out of routing up to 20 ps over the slow corner's limit.
+if {[info commands flow_repair_design] eq ""} {
+  rename repair_design flow_repair_design
+  proc repair_design {args} {
+    flow_repair_design -slew_margin 10 -cap_margin 10 {*}$args
+  }
+}
