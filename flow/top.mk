@@ -78,7 +78,7 @@ top-cts: $(TOP_OUT)/5_1_cts.odb
 top-grt: $(TOP_OUT)/5_2_grt.odb
 top-route: $(TOP_OUT)/5_3_route.odb
 top-repair: $(TOP_OUT)/5_4_repair.odb
-top-final: $(TOP_OUT)/6_final.gds $(TOP_OUT)/6_final.png
+top-final: $(TOP_OUT)/6_final.gds $(TOP_OUT)/6_final.png $(TOP_OUT)/6_final_gds.png
 
 $(TOP_OUT)/1_synth.hash: FORCE
 	@$(STAMP) $@ flow/top_synth.tcl $(TOP_COMMON) $(TOP_RTL) LANES=$(LANES)
@@ -154,6 +154,10 @@ $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb
 
 $(TOP_OUT)/6_final.png: $(TOP_OUT)/6_final.odb
 	$(call top_run,$(PYTHON_EXE) flow/image.py $(TOP_OUT)/6_final.def $@ $(TOP_LEFS),6_final_png)
+
+# the routed top from its GDS, for the README
+$(TOP_OUT)/6_final_gds.png: $(TOP_OUT)/6_final.gds
+	$(call top_run,$(PYTHON_EXE) flow/gds_image.py $(TOP_OUT)/6_final.gds $@,6_final_gds_png)
 
 # supply bumps as IR-drop feed points for the top's sign-off (a committed,
 # generated file)
