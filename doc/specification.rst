@@ -544,7 +544,8 @@ mesh is therefore a 1.6 um strap pair every 10 um on both M8 and M9, and M7
 straps stand every 10.8 um. The drop analysis draws a partition's current
 from the middle of its M5 straps, so the M6 pitch divides the distance
 between the tile row's middle and the unit's (103.7 um into ten) and a pair
-straddles both middle rows. The top then reads 1.8% before its own cells.
+straddles both middle rows. The routed top then drops 1.76% on VDD and
+2.03% on VSS in the sign-off (second pass).
 
 Clock structure
 ---------------

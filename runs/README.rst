@@ -152,3 +152,25 @@ aside.
      - 1,046
      - 7,453
      - 05_top_clock_and_signoff.rst
+   * - tile second pass, gates four levels up, signoff
+     - bgs_tile, LANES 1
+     - final
+     - -0.088
+     - -0.525
+     - +0.012 / +0.003
+     - 0
+     - 3 router markers
+     - 4,508
+     - 30,668
+     - 06_second_pass.rst
+   * - top second pass, new grid and clock leaves, routed
+     - urchin_bgs
+     - final
+     - -0.040 (func; -0.024 in signoff)
+     - -1.074 (func)
+     - +0.015 / +0.008
+     - 0
+     - 0 router markers
+     - 1,043
+     - 7,414
+     - 06_second_pass.rst

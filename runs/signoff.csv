@@ -47,18 +47,18 @@ urchin_bgs-base,bench_slice_latency_cycles,11
 urchin_bgs-base,bench_slice_pixels,3072
 urchin_bgs-base,bench_splat_cycles,3072
 urchin_bgs-base,bench_splat_pixels,3072
-urchin_bgs-base,cell_area_um2,1045.56
+urchin_bgs-base,cell_area_um2,1043.4
 urchin_bgs-base,core_area_um2,166926
 urchin_bgs-base,die_area_um2,168804
 urchin_bgs-base,excepted_endpoints,170
 urchin_bgs-base,exceptions,9
-urchin_bgs-base,hold_slack_ns,-0.000155
+urchin_bgs-base,hold_slack_ns,0.006778
 urchin_bgs-base,max_delays_ns,24
 urchin_bgs-base,period_ns,1
-urchin_bgs-base,power_mw,206.885
-urchin_bgs-base,setup_slack_ns,-0.085769
+urchin_bgs-base,power_mw,178.427
+urchin_bgs-base,setup_slack_ns,-0.023574
 urchin_bgs-base,slice_row_overhead_cycles,70.5833
 urchin_bgs-base,splat_row_overhead_cycles,0
 urchin_bgs-base,synth_cells,3342
 urchin_bgs-base,timed_endpoints,5678
-urchin_bgs-base,wire_length_um,175412
+urchin_bgs-base,wire_length_um,170841

@@ -10,35 +10,36 @@ SRAM macros.
 
 ![routed top](runs/top_final.png)
 
-The routed top: the four tiles in a row along the south edge, the
-splat-and-slice unit north of them at the centre, and the top's own logic
+The routed top, M2 to M4 from its GDS: the four tiles in a row along the
+south edge, each with its eight SRAMs as gaps, the splat-and-slice unit
+north of them at the centre with its eight caches, and the top's own logic
 in the band above, with its slice and splat edge registers beside their
 pins on the east and west edges.
 
 ## Status
 
-**Not signed off.** Every level is routed and streamed to GDS. `signoff
-run --record` has judged every level in full in both modes, and each says
-SIGNOFF OPEN: every miss stands in `signoff/pending` with its figure
-(rows of `runs/signoff.csv`). Flat timing has run at every mode and
-corner.
+**Not signed off.** Every level is routed and streamed to GDS, and `signoff
+run --record` has judged every level in full in both modes. Each says
+SIGNOFF OPEN: every miss stands in `signoff/pending` with its figure (rows
+of `runs/signoff.csv`). Flat timing and the own checks have run on the
+final databases of every level.
+
+This is the second pass (`runs/06_second_pass.rst`): the tile's clock gates
+hang four tree levels up, the top has a power grid sized for its bumps, and
+the top's clock tree gives early registers beside clock gates a delay of
+their own. The unit is the first pass's.
 
 | level | cells | setup WNS SS | hold WNS FF | verdict | misses on the pending list |
 |---|---|---|---|---|---|
 | `bgs_splat_slice` | 16,898 | met | -3 ps | OPEN | hold 3 ps on one scan path, port skew 54 ps against 50, IR (tool row) |
-| `bgs_tile` | 33,024 | -193 ps | +5 ps | OPEN | setup, port skew 119 ps, 24 slew pins, 3 router markers, IR (tool row) |
-| `urchin_bgs` | 7,453 own | -86 ps | -0.16 ps | OPEN | setup on `slice_out_ready`, port skew 97 ps, clock slew 81 ps at TT, 5 slew pins, IR 13.5% against 2.5%, levels |
+| `bgs_tile` | 30,668 | -88 ps | +3 ps | OPEN | setup, port skew 71 ps at SS, 22 slew pins, 3 router markers, IR (tool row) |
+| `urchin_bgs` | 7,414 own | -24 ps | met | OPEN | setup on `slice_in_valid` into the east edge, port skew 55 ps, levels |
 
-The IR rows are marked as the command's: `power.macro_mw` is added to each
-SRAM's own Liberty power, while the specification takes the figure as the
-SRAM's whole power, so the tile is judged with 36.3 mW of macro power
-against the specification's 8.4 mW. No own IR check stands in yet.
-
-The tile's main miss has a fix that was run to the end outside this
-revision: moving its clock gates four tree levels up takes the final tile
-to -88 ps and 30,668 cells, with half the hold buffers
-(`runs/05_top_clock_and_signoff.rst`). It is not in this revision,
-because the top is built on the tile on record.
+The IR rows of the partitions are marked as the command's: `power.macro_mw`
+is added to each SRAM's own Liberty power, while the specification takes
+the figure as the SRAM's whole power, so the tile is judged with 36.3 mW
+of macro power against the specification's 8.4 mW. No own IR check stands
+in yet. The top's `levels` check fails while the partitions are OPEN.
 
 RTL freeze is declared at commit `86c7132` (the rounding revision under
 `BGS_ROUND`, after the slice FIFO change of `10c403f`); no RTL has changed
@@ -48,44 +49,43 @@ tile 100% lines and 100% branches, unit 100% and 99.0%, top 100% and
 1023 in `unit_interpolate.sv`, can't be reached with legal inputs: a
 solution never exceeds 16,368, and saturation needs 16,376.
 
-Figures below name their run. The tile and unit figures are their full
-`signoff run` on the final databases of commit `6bda5dd`'s flow, and
-the top's are from the flow of commit `c71346e`, judged by its full run
-(the rows in `runs/signoff.csv`).
+Figures below name their run. The sign-off figures are the full `signoff
+run --record` of each level (the rows in `runs/signoff.csv`): the unit's on
+the final database of commit `6bda5dd`'s flow, the tile's and the top's on
+the final databases of this commit's flow.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | unit setup met, hold -3 ps at FF; tile -193 ps; top -86 ps (`slice_out_ready` into the output FIFO) | signoff `slack`; top final report |
-| fabric clock | 500 MHz, asynchronous | top met (signoff `slack`) | top final report |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | unit setup met, hold -3 ps at FF; tile -88 ps; top -24 ps (`slice_in_valid` into the east edge), hold met | signoff `slack` |
+| fabric clock | 500 MHz, asynchronous | top met | signoff `slack` |
 | iteration time | about 1,600 cycles (goal at most 1,700) | 1,619 cycles | bench `+test=workload` |
 | slice latency | at most 13 cycles | 11 cycles, fixed | bench `+test=workload` |
 | splat overhead per grid row | goal at most 80 cycles | 0 (3,072 cycles for 3,072 pixels) | bench `+test=workload` |
 | slice overhead per grid row | about 64, goal at most 80 cycles | 70.6 (4,766 cycles for 3,072 pixels) | bench `+test=workload` |
-| SLVT share | at most 28% of cells | tile 7.4%, unit 6.7%, top 5.2% | `check-slvt` on the final databases |
-| tile cells | about 22,000 placed | 26,643 placed, 33,024 final (3,804 hold buffers at the tree) | `runs/03_first_full_pass.rst` |
+| SLVT share | at most 28% of cells | tile 7.4%, unit 6.7%, top 5.5% | `check-slvt` on the final databases |
+| tile cells | about 22,000 placed | 26,643 placed, 30,668 final | `runs/06_second_pass.rst` |
 | unit cells | about 20,000 placed | 14,648 placed, 16,898 final | `runs/03_first_full_pass.rst` |
-| top cells of its own | about 10,000 | 4,844 placed, 7,453 final | `runs/05_top_clock_and_signoff.rst` |
+| top cells of its own | about 10,000 | 7,414 final | `runs/06_second_pass.rst` |
 | tile outline | square, 52% start | 131.76 x 131.76 um die, 52.0% | `check-floorplan` on the final tile |
 | unit outline | 2:1, 52% start | 103.14 x 51.57 um die, 52.0% | `check-floorplan` on the final unit |
-| top outline | 2:1, channels at most 12 um | 581.0 x 290.5 um, channels 11.96 um | `check-floorplan-top` on the final top |
+| top outline | 2:1, channels at most 12 um | 581.0 x 290.5 um, channels 12.0 um | `check-floorplan-top` on the final top |
 | global-route overflow | none in any macro channel | none in the unit's and the tile's four channels, none in the top's three tile channels | `check-channels` |
-| port skew | at most 50 ps | unit 54 ps, tile 119 ps, top 97 ps at SS | signoff `clocks` |
+| port skew | at most 50 ps | unit 54 ps, tile 71 ps, top 55 ps at SS | signoff `clocks` |
 | mutants | 26 of 30, 14 of 20 in control | pass at every level; 10 survivors left, each with its reason in `runs/05_top_clock_and_signoff.rst` | signoff `mutants` |
 | coverage | 90% of lines and branches | see above | CI |
-| IR drop | 0.5% in a partition, 2.5% at the top | unit 0.60%, tile 0.68% (both with the added macro power), top 13.5% at `u_tile1`, fed at 105 bumps | signoff `ir` |
-| LVS | clean | unit and tile clean (metal and vias traced to the cell pins); top clean | signoff `lvs` |
+| IR drop | 0.5% in a partition, 2.5% at the top | unit 0.60%, tile 0.68% (both with the added macro power); top 1.76% on VDD and 2.03% on VSS, fed at 105 bumps | signoff `ir` |
+| LVS | clean | unit, tile and top clean | signoff `lvs` |
 | DRC | clean | unit and tile clean; top clean (354 of 1,770 windows, drawn by the command) | signoff `drc` |
-| flat timing | every mode and corner | func SS -193 ps (the tile's own path), TT and FF setup met; hold -3 ps at FF in func, -37 ps at SS in shift (top scan inputs into the tiles) | `make flat-timing` |
+| flat timing | every mode and corner | func SS -88 ps (the tile's own path), TT and FF setup met; hold -3 ps at FF in func (the unit's own miss), -4 ps in shift at SS and FF (top scan inputs) | `make flat-timing` |
 
-Open items: the tile's setup miss and port skew (the gate move above is
-the first fix), its three router markers at `u_bank5`; the unit's hold and
-port skew; an own IR check in place of the tool row; the top's setup on
-`slice_out_ready`, its port skew and clock slew, its IR drop at the tiles
-(13.5%, read with the added macro power); the shift-mode hold misses that only flat timing shows, at the
-top's scan inputs into the tiles; the repair on placement estimates at
-global route, which made the top worse each time; a tile-level bench that
-can see clock-gate enables, which would kill six of the tile's mutant
-survivors.
+Open items: the tile's setup miss, port skew and slew pins, and its three
+router markers at `u_bank5` and `u_rf1`; the unit's hold and port skew; an
+own IR check in place of the tool rows; the top's setup on `slice_in_valid`
+and its port skew; the shift-mode hold misses of 4 ps that only flat timing
+shows, at the top's scan inputs; the repair on placement estimates at
+global route, which made the top worse again (-65 to -91 ps); a tile-level
+bench that can see clock-gate enables, which would kill six of the tile's
+mutant survivors.
 
 `LANES` is 1: its placed tile count is the nearer to the estimate.
 
