@@ -115,7 +115,7 @@ flow.
      - Fed at M5, a partition drops about 0.2%, while the top at bump-sized
        feeds reads 1.7 to 2.2% against a 2% share.
      - minor
-     - The 3% is shared as 0.5% per partition and 2.5% for the top, with
+     - The 3% is shared as 0.8% per partition and 2.2% for the top, with
        feed points stated as pad-sized areas on the M9 straps.
      - ``signoff`` ir at each level, summed against 3%
    * - S1

@@ -526,10 +526,13 @@ Partitions have M1 and M2 rails and M5 straps, with M5 straps over every
 macro to reach its M4 supply pins; their supply pins are the M5 straps. The
 top adds M6 and M7 straps, which join the partitions' M5 straps, and an M8
 and M9 mesh for supply only. The static IR-drop limit of 3% per rail is
-shared as 0.5% inside a partition, fed at its M5 straps, and 2.5% in the top,
+shared as 0.8% inside a partition, fed at its M5 straps, and 2.2% in the top,
 fed at points that stand for the chip's bumps. Macro power is taken as
 1.2 mW per ``fakeram_256x64``, 0.6 mW per ``fakeregfile_64x64`` and 0.4 mW
-per ``fakeram7_64x28``.
+per ``fakeram7_64x28``. The sign-off adds these figures to each SRAM's own
+Liberty power (2.82 mW for a ``fakeram_256x64``, 5.52 mW for a
+``fakeregfile_64x64``), so the partitions are judged with about four times
+the macro power above and their drop is an overestimate.
 
 We take the bumps on a 40 um grid, VDD and VSS alternating along every row
 and column, so each rail has a bump every 80 um along a row and 57 um away

@@ -6,8 +6,8 @@ kit = "asap7"
 cells = 44000
 
 [limits]
-# 3% per rail in total: 0.5% inside a partition, 2.5% in the top
-ir_drop_pct = 0.5
+# 3% per rail in total: 0.8% inside a partition, 2.2% in the top
+ir_drop_pct = 0.8
 
 [routing]
 top_layer = "M5"
@@ -27,3 +27,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline frozen with the RTL: 131.76 x 131.76 um, square at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 17361

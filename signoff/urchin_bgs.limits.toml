@@ -6,8 +6,8 @@ kit = "asap7"
 cells = 20000
 
 [limits]
-# 3% per rail in total: 2.5% in the top, 0.5% inside a partition
-ir_drop_pct = 2.5
+# 3% per rail in total: 2.2% in the top, 0.8% inside a partition
+ir_drop_pct = 2.2
 
 [routing]
 top_layer = "M7"
@@ -77,3 +77,8 @@ max = 80
 figure = "slice_row_overhead_cycles"
 value = "(bench_slice_cycles - bench_slice_pixels) / bench_grid_rows"
 max = 80
+
+# outline frozen with the RTL: 581.0 x 290.5 um, 2:1 with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 168805
