@@ -27,13 +27,17 @@ SDC ?= constraints/$(LEVEL).sdc constraints/$(LEVEL)_scan.sdc
 LIB := build/asap7/lib
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-THREADS ?= 8
+# Results repeat exactly only at the same thread count, so each level has
+# its own: the tile and the unit run side by side in 10 cores.
+THREADS_bgs_tile := 6
+THREADS_bgs_splat_slice := 4
+THREADS ?= $(or $(THREADS_$(LEVEL)),8)
 ENV := FLOW_THREADS=$(THREADS) FLOW_ROOT=$(CURDIR) FLOW_RTL=$(abspath $(RTL)) FLOW_OUT=$(CURDIR)/$(OUT) \
   FLOW_LIB_DIR=$(CURDIR)/$(LIB) FLOW_SDC="$(abspath $(SDC))" LEVEL=$(LEVEL) LANES=$(LANES)
 TOOLS := 'yosys=$(shell yosys -V)' 'openroad=$(shell openroad -version 2>/dev/null)'
 COMMON := flow/platform.tcl $(SETTINGS) $(TOOLS)
 OPENROAD_COMMON := $(COMMON) flow/views.tcl flow/checks.tcl flow/pins.tcl
-BACKEND := flow/level.tcl flow/backend/platform.tcl flow/backend/$(LEVEL).tcl
+BACKEND := flow/level.tcl flow/backend/platform.tcl flow/backend/$(LEVEL).tcl flow/backend/clock_balance.tcl
 STAMP := flow/stamp.sh
 CHECK_DB ?= $(OUT)/4_place.odb
 
@@ -146,12 +150,12 @@ $(OUT)/6_final.png: $(OUT)/6_final.odb
 
 $(OUT)/4_place.checked: $(OUT)/check.hash $(OUT)/4_place.odb
 	$(call run,FLOW_DB=$(OUT)/4_place.odb openroad -no_init -exit flow/check_floorplan.tcl,4_place_check)
-	grep -E '^(PASS|FAIL)' $(OUT)/4_place_check.log
+	grep -E '^(PASS|FAIL|utilization)' $(OUT)/4_place_check.log
 	touch $@
 
 check-floorplan: $(CHECK_DB)
 	$(call run,FLOW_DB=$(CHECK_DB) openroad -no_init -exit flow/check_floorplan.tcl,check_floorplan)
-	grep -E '^(PASS|FAIL)' $(OUT)/check_floorplan.log
+	grep -E '^(PASS|FAIL|utilization)' $(OUT)/check_floorplan.log
 
 # Each bad input must make the check fail: a pin group moved to another
 # edge, and a macro turned a quarter.
@@ -183,11 +187,14 @@ $(OUT)/4_1_global.odb: $(OUT)/4_place.hash $(OUT)/3_pdn.odb
 
 $(OUT)/4_1_global.checked: $(OUT)/check.hash $(OUT)/4_1_global.odb
 	$(call run,FLOW_DB=$(OUT)/4_1_global.odb openroad -no_init -exit flow/check_floorplan.tcl,4_1_global_check)
-	grep -E '^(PASS|FAIL)' $(OUT)/4_1_global_check.log
+	grep -E '^(PASS|FAIL|utilization)' $(OUT)/4_1_global_check.log
 	touch $@
 
 # top level (urchin_bgs) and partition views
 include flow/top.mk
+
+# hand-off views of every level and revision
+include flow/handoff.mk
 
 # sign-off and our own checks
 include flow/checks.mk

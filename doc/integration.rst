@@ -1,32 +1,61 @@
 Urchin-BGS integration notes
 ============================
 
-These notes are for the team that places ``urchin_bgs`` in the ISP cluster.
-The ports and registers are in the Urchin-BGS interface, and the arithmetic
-and budgets in the Urchin-BGS specification.
+``urchin_bgs`` reaches the ISP cluster as a hard block of 581.04 x 290.52 um.
+Inside it, four tiles (``bgs_tile``) and the splat-and-slice unit
+(``bgs_splat_slice``) are hardened partitions, and the top holds the bus
+slave, the sequencer and the stream edges. Two revisions ship, ``base`` and
+``round``. They differ only in the tile's normalizer (Urchin-BGS
+specification, Revisions), so the ports, outline and budgets below hold for
+both. The ports and registers are in the Urchin-BGS interface, and the
+arithmetic and budgets in the Urchin-BGS specification.
+
+These notes are for the team that places the block. The views of this
+release come from databases that are not signed off yet (Urchin-BGS README,
+Status).
 
 Placement in the cluster
 ------------------------
 
-The block is a 581 x 291 um rectangle (the trial floorplan). The splat
-stream enters at the west edge, next to the warp engine, and the slice
-stream at the east edge, toward the fusion stage. The AHB-Lite port, both
-clocks, ``core_rst_n`` and ``irq`` are on the north edge, and the scan ports
-on the south edge. Signals use M1 to M7 and the supply uses M8 and M9, so
-the cluster routes over the block on M8 and above only for supply.
+The splat stream enters at the west edge, next to the warp engine, and the
+slice stream at the east edge, toward the fusion stage. The AHB-Lite port,
+both clocks, ``core_rst_n`` and ``irq`` are on the north edge, and the scan
+ports on the south edge. Signal pins are on M4 and M5. The block routes its
+signals on M1 to M7 and its supply on M8 and M9, and the abstract blocks M1
+to M9 over the whole outline, so the cluster reaches the block only at its
+pins.
 
 Clocks and resets
 -----------------
 
 ``core_clk`` runs at 1.0 GHz and ``fabric_clk`` (the bus HCLK) at 500 MHz,
 with no phase relation. In scan shift both ports carry the 100 MHz scan
-clock and ``scan_en`` is 1. ``core_rst_n`` may be asserted and released at
-any time and must stay low for 16 ``core_clk`` cycles, during which
-``fabric_clk`` must make 8 rising edges. ``hresetn`` follows the AHB-Lite
-rule, released on a ``fabric_clk`` edge, and must stay low for 4
-``fabric_clk`` cycles, during which ``core_clk`` must make 8 rising edges.
-After a core reset, software should wait until STATUS.CORE_RESET reads 0
-before it writes START.
+clock and ``scan_en`` is 1. Setup uncertainty is 30 ps and hold uncertainty
+8 ps on every clock, in both modes.
+
+``core_rst_n`` may be asserted and released at any time and must stay low
+for 16 ``core_clk`` cycles, during which ``fabric_clk`` must make 8 rising
+edges. ``hresetn`` follows the AHB-Lite rule, released on a ``fabric_clk``
+edge, and must stay low for 4 ``fabric_clk`` cycles, during which
+``core_clk`` must make 8 rising edges. After a core reset, software should
+wait until STATUS.CORE_RESET reads 0 before it writes START.
+
+The block's own clock tree delays ``core_clk`` by the amounts below, taken
+as the mean arrival at the top's registers from the port (the ``.latency``
+views of the hand-off run described under Checks on the views). At SS the
+top's tree brings the partitions' registers to the same mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean ``core_clk`` arrival at the top's registers
+   * - SS
+     - 459.1 ps
+   * - TT
+     - 352.5 ps
+   * - FF
+     - 290.8 ps
 
 Budgets at the boundary
 -----------------------
@@ -49,29 +78,269 @@ Budgets at the boundary
    * - ``irq``
      - ``fabric_clk``
      - 1.0 ns
+   * - ``scan_in[10:0]``, ``scan_out[10:0]``
+     - ``core_clk``
+     - half the period (5 ns in shift)
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - ``fabric_clk``
+     - half the period (5 ns in shift)
+   * - ``scan_en``
+     - none
+     - none, switched by the tester at least one shift period before the
+       next capture edge
    * - ``core_rst_n``
      - none
      - asynchronous; bounded to one core period to the synchronizer
 
-Delays count from the mean clock arrival at the block's port registers. The
-slice ports leave 320 ps inside the block, so their registers sit at the
-east edge and the route to the fusion stage needs no flops.
+Delays count from the mean clock arrival at the block's port registers,
+not from the clock port. The stream and bus budgets are the specification's
+and apply in the functional mode. The scan budgets are the project's own.
+The slice ports leave 320 ps inside the block, so their registers sit at the
+east edge and the route to the fusion stage needs no flops. The constraints
+take a ``BUFx2_ASAP7_75t_R`` driver on every input and a load of 4 fF on
+every output, 10 fF on the slice outputs.
 
-Software sequence
------------------
+Supply
+------
 
-Write GEOMETRY, LAMBDA and ITERATIONS, optionally IRQ_ENABLE, then 1 to
-CTRL.START. An OKAY response means that a frame has started; ERROR means
-that nothing started (a frame was running, the core was in reset, or the
-geometry was illegal). Stream the frame's splat pixels into the west port,
-then its luma into the east port, and collect the chroma. IRQ_STATUS.DONE
-(and ``irq`` where enabled) rises when the last output has been taken;
-write 1 to clear it.
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M9
+straps of the top's mesh, 1.6 um wide and running the full height, one of
+each rail every 10 um (58 per rail in the abstract). We assume bumps on a
+40 um grid, VDD and VSS alternating along every row and column, each a
+16 um pad over the M9 straps of its own rail. A partition's supply pins are
+its M5 straps (0.12 um wide, 5.4 um apart per rail), which the top's M6 and
+M7 straps join.
 
-Views
------
+The static IR-drop limit is 3% per rail. Because the drops of the levels
+add, it is shared as 0.8% inside a partition, fed at its M5 straps, and
+2.2% in the top, fed at the bumps. The sign-off (``ir``) of the databases
+delivered here reads:
 
-``make views LEVEL=bgs_tile`` and ``LEVEL=bgs_splat_slice`` write each
-partition's abstract LEF and one Liberty model per corner (SS, TT, FF). The
-views of the trial netlist come from placed partitions without a clock tree
-and are estimates only.
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - share
+   * - ``bgs_tile``
+     - 0.68% (estimate)
+     - 0.64% (estimate)
+     - 0.8%
+   * - ``bgs_splat_slice``
+     - 0.60% (estimate)
+     - 0.56% (estimate)
+     - 0.8%
+   * - ``urchin_bgs``
+     - 1.76% (estimate)
+     - 2.03% (estimate)
+     - 2.2%
+
+Added up, the worst figures give 2.44% on VDD and 2.67% on VSS from a bump
+to a tile cell. Every figure is an estimate, because each SRAM's power comes
+from its typical Liberty view with the specification's macro power added on
+top, which overstates the drop. The top's figures are estimates too,
+because the top draws each partition's power from that partition's own run.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every level of revision ``base`` into
+``build/handoff/base/LEVEL/``, from the final databases in ``build/``.
+Where the routed round tile exists (``build/bgs_tile_round/6_final.odb``),
+it also writes ``build/handoff/round/bgs_tile/`` and
+``build/handoff/round/urchin_bgs/``. The round top is the base top's
+database, with its GDS merged from the round tile and its models written
+against the round tile's models. The unit is the same in both revisions and
+is delivered once, under ``base``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - layout
+     - ``LEVEL.gds``
+     - the final layout; the top's has its partitions' GDS of the same
+       revision merged in, so it stands alone
+   * - abstract
+     - ``LEVEL.lef``
+     - outline, signal and supply pins, and every layer that the level uses
+       blocked over the outline
+   * - timing models
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - one model a corner, from the routed database with its extracted
+       parasitics and propagated clocks
+   * - clock latency
+     - ``LEVEL_SS.latency`` and so on
+     - mean ``core_clk`` arrival at the level's registers, in ps
+   * - netlist
+     - ``LEVEL.v``
+     - the final netlist; the top's instantiates the partitions as
+       ``bgs_tile`` and ``bgs_splat_slice``
+   * - parasitics
+     - ``LEVEL.spef``
+     - the final extraction
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the level's constraints of each mode as the final layout resolves
+       them, each port delay with the register that it counts from
+   * - manifest
+     - ``MANIFEST``
+     - every file, its size and what it was made from, with a checksum of
+       the database
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - checked in the sign-off
+   * - SS
+     - 0.63 V, 100 C
+     - setup and hold
+   * - TT
+     - 0.70 V, 25 C
+     - clock slew
+   * - FF
+     - 0.77 V, 0 C
+     - hold
+
+The modes are ``func`` (``scan_en`` 0, the clocks at their periods) and
+``shift`` (``scan_en`` 1, both clocks at 10 ns). The kit has one set of
+extraction rules, so one SPEF serves every corner.
+
+Each model is written in an OpenROAD session with only its own corner
+loaded, because with several corners loaded the fast model took the slow
+clock-to-output. The models are written from the constraints without their
+input drivers, because ``write_timing_model`` adds an input's driving cell
+to every arc from that port, the clock port included, and the cluster's
+own driver would then count twice. The SDC views keep the drivers.
+
+The SRAMs (``fakeram_256x64``, ``fakeregfile_64x64``, ``fakeram7_64x28``)
+have only a typical Liberty view, which is read at every corner with 10%
+derates in place of 5%. Any timing through an SRAM pin is therefore an
+estimate at SS and FF, and so is every slack figure of a partition. The
+partitions register every port, so no arc of a partition's model passes an
+SRAM pin. The kit has no layout for the SRAMs either, so their cells are
+empty in every GDS, and the sign-off's LVS takes them as their LEF
+pins.
+
+Every file is written again only when the content of its inputs changes.
+``HANDOFF_BUILD`` and ``HANDOFF_OUT`` name other folders for the databases
+and the views. ``THREADS`` sets the thread count of every session, and
+``HANDOFF_CPUS`` pins the sessions to those CPUs, for example::
+
+    make -j 2 handoff HANDOFF_BUILD=/path/to/build HANDOFF_OUT=/path/to/views THREADS=1 HANDOFF_CPUS=8,9
+
+Checks on the views
+-------------------
+
+``make handoff-check`` reads back every level and revision that ``make
+handoff`` wrote, with the same ``HANDOFF_BUILD`` and ``HANDOFF_OUT``. A
+level passes only when every check below exits cleanly and ends its log
+with its closing PASS line, so a missing file, a parse error or a log cut
+short fails. The logs are in ``HANDOFF_OUT/REVISION/LEVEL/checks/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what must hold
+   * - ``read-back``
+     - Every model parses in OpenSTA with the same pins at SS, TT and FF. The
+       netlist links with a timing model for every cell except filler, decap
+       and taps. The SPEF reads, no driver is partly annotated, and every
+       driver that it leaves out has no load.
+   * - ``corners``
+     - Every model is at its corner's voltage and temperature, and every
+       clock-to-output table is slower at SS than at TT, and at TT than at
+       FF, at every load.
+   * - ``pins``
+     - Every file in the MANIFEST is present at its listed size. Netlist
+       ports, SS model pins and LEF pins agree by name and direction, the LEF
+       has ``VDD`` and ``VSS``, and its size equals the die of the database.
+   * - ``gds``
+     - The GDS has one top cell and no empty cell except the SRAMs. The top
+       places 4 ``bgs_tile`` and 1 ``bgs_splat_slice``, and the merge leaves
+       every cell of the partitions' GDS unchanged.
+   * - ``copies``
+     - Netlist, SPEF and a partition's GDS are byte for byte those of the
+       final database. In ``base`` a partition's LEF, models, latencies and
+       SDC are also byte for byte the views that the flow wrote for the top.
+   * - ``layout``
+     - The ``base`` top's GDS is the same layout as the flow's own top GDS
+       (KLayout layout compare). No flow GDS exists for the ``round`` top.
+
+We ran it on the base views of the second-pass databases (Runs, Second
+pass), and every check passed at every level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - clock-to-output tables, SS / TT / FF median at the smallest load
+     - LEF size and die
+     - unannotated drivers, none with a load
+     - GDS
+   * - ``bgs_tile``
+     - 235
+     - 180, 333.5 / 246.9 / 195.1 ps
+     - 131.76 x 131.76 um
+     - 52 (the 48 spare gates and four other cells)
+     - 2 empty cells, both SRAMs
+   * - ``bgs_splat_slice``
+     - 273
+     - 150, 280.0 / 200.0 / 155.2 ps
+     - 103.14 x 51.57 um
+     - 12 (unused ``ctl_row`` and ``spl_luma`` bits, one clock leaf buffer)
+     - 1 empty cell, the SRAM
+   * - ``urchin_bgs``
+     - 197
+     - 108, 598.5 / 451.9 / 366.5 ps
+     - 581.04 x 290.52 um
+     - 82 (unused ``hburst``, ``hprot``, ``htrans[0]`` and ``hwdata[31:16]``,
+       and the outer edge outputs of ``u_tile0`` and ``u_tile3``)
+     - 3 empty cells, all SRAMs, 4 + 1 partition instances, the 150 tile
+       and 114 unit cells unchanged
+
+The 12 views of each partition equal the flow's own, and the top's GDS is
+the same layout as the flow's (175 cells). The second pass has no routed
+round tile, so no round views were written from it. The round rules of the
+check have run only on views from an older trial of the round tile, where
+they passed.
+
+``make handoff-check-selftest`` plants one fault in each of a set of copies
+under ``HANDOFF_OUT/selftest/`` and passes only when every check named
+below fails on its copy with the expected line. On the second-pass views
+every fault was caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted fault
+     - failing check
+   * - unit TT model cut short
+     - ``read-back`` (0 pins in the TT model)
+   * - unit SS model with ``ctl_done`` renamed
+     - ``read-back`` (pins differ between corners) and ``pins``
+   * - unit netlist with one buffer of an unknown cell
+     - ``read-back`` (1 cell without a timing model)
+   * - unit SPEF without its first net
+     - ``read-back`` (1 unannotated driver with a load)
+   * - unit SPEF missing
+     - ``pins`` (file missing) and ``read-back``
+   * - unit FF model equal to the SS model
+     - ``corners`` (150 of 150 tables out of order)
+   * - unit LEF with ``spl_valid`` renamed
+     - ``pins`` and ``copies``
+   * - unit LEF 0.27 um wider
+     - ``pins`` (size)
+   * - top GDS with the unit emptied and one tile removed
+     - ``gds`` (top cells, empty cell, 3 tiles, changed unit cells) and
+       ``layout``
+
+The checks read the views back and compare them with the build. They do
+not time the block or check its layout rules, which is the sign-off's job.

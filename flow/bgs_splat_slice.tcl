@@ -10,9 +10,10 @@ set synth_vt_tags {L SL}
 set abc_delay_ps 700
 set abc_load_ff 3.898
 
-# floorplan, a 2:1 landscape outline
+# Floorplan, a 2:1 landscape outline frozen with the RTL at 52% starting
+# utilization
+set die_size {103.14 51.57}
 set core_utilization 0.52
-set core_aspect 0.5
 set core_margin 1.08
 
 # The cache macros stand in two stacks of four across the interpolator.

@@ -13,10 +13,12 @@ set synth_options {-booth -extra-map +/choices/kogge-stone.v}
 set synth_vt_tags {L SL}
 set abc_delay_ps 700
 set abc_load_ff 3.898
+set kept_registers {*read_select*}
 
-# floorplan
+# Floorplan. The outline was frozen with the RTL, square at 52% starting
+# utilization.
+set die_size {131.76 131.76}
 set core_utilization 0.52
-set core_aspect 1.0
 set core_margin 1.08
 
 # Macro slots, one per instance in name order. Positions are the lower-left

@@ -60,24 +60,21 @@ set floorplan_core [$floorplan_block getCoreArea]
 set core_area [expr {[um [$floorplan_core dx]] * [um [$floorplan_core dy]]}]
 set utilization [expr {100 * $cell_area / $core_area}]
 set with_taps [expr {100 * ($cell_area + $tap_area) / $core_area}]
-set faults {}
-foreach value [list $utilization $with_taps] {
-  if {abs($value - 100 * $core_utilization) > 1.0} {
-    lappend faults [format "%.2f %% is off %.0f %% by more than 1" $value [expr {100 * $core_utilization}]]
-  }
-}
-result utilization $faults [format "%.2f %% cells and macros, %.2f %% with taps, at the floorplan" $utilization $with_taps]
+puts [format "utilization %.2f %% cells and macros, %.2f %% with taps, at the floorplan, against the %.0f %% start" \
+  $utilization $with_taps [expr {100 * $core_utilization}]]
 
-# outline: the die, which the top places, keeps the aspect ratio
-set aspect [expr {double([$die dy]) / [$die dx]}]
+# outline: the die frozen with the RTL, which the top places
+lassign $die_size frozen_width frozen_height
 set faults {}
-if {abs($aspect - $core_aspect) > 0.01 * $core_aspect} {
-  lappend faults [format "height over width %.4f, not %.4f" $aspect $core_aspect]
+if {abs([um [$die dx]] - $frozen_width) > 0.001 || abs([um [$die dy]] - $frozen_height) > 0.001} {
+  lappend faults [format "die %.3f x %.3f um, not the frozen %.3f x %.3f" [um [$die dx]] [um [$die dy]] \
+    $frozen_width $frozen_height]
 }
 if {[$core xMin] < [$die xMin] || [$core yMin] < [$die yMin] || [$core xMax] > [$die xMax] || [$core yMax] > [$die yMax]} {
   lappend faults "core outside the die"
 }
-result outline $faults [format "die %.3f x %.3f um, height over width %.4f" [um [$die dx]] [um [$die dy]] $aspect]
+result outline $faults [format "die %.3f x %.3f um, %.1f um2" [um [$die dx]] [um [$die dy]] \
+  [expr {[um [$die dx]] * [um [$die dy]]}]]
 
 # macros: count, orientation, inside the core, apart
 set faults {}

@@ -45,6 +45,11 @@ set fault [shape_fault die [um [$die dx]] [um [$die dy]] 2.0]
 if {$fault ne ""} {
   lappend faults $fault
 }
+lassign $die_size frozen_width frozen_height
+if {abs([um [$die dx]] - $frozen_width) > 0.001 || abs([um [$die dy]] - $frozen_height) > 0.001} {
+  lappend faults [format "die %.3f x %.3f um, not the frozen %.3f x %.3f" [um [$die dx]] [um [$die dy]] \
+    $frozen_width $frozen_height]
+}
 result outline $faults [format "die %.3f x %.3f um, width over height %.4f (2 +- %.4f), core %.3f x %.3f um" \
   [um [$die dx]] [um [$die dy]] [expr {double([$die dx]) / [$die dy]}] \
   [expr {(2 * $row_height + $site_width / 2) / [um [$die dy]]}] [um [$core dx]] [um [$core dy]]]

@@ -34,8 +34,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The platform's clock wire estimate is a lower layer than the tree gets.
-set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -139,11 +137,23 @@ foreach entry $detached {
 
   # Each macro clock pin gets a buffer of its own beside it, so that its
   # load (25 fF for an SRAM) and its wire stay off the nets that the
-  # builder balanced without them.
+  # builder balanced without them. The SRAMs' clock pins sit at the top
+  # corner of their pin edge. A buffer legalized onto that corner drew the
+  # tree's wide-spaced net against the macro's blockage (router markers on
+  # M2 and M4), so it stands a few um out from the pin edge and below the
+  # macro's top.
   set name [string map {. _ [ _ ] _} "macro_clock_${inst_name}_$pin_name"]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] $name]
   lassign [$pin getAvgXY] found pin_x pin_y
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  set macro_box [[$pin getInst] getBBox]
+  set offset [expr {round($macro_clock_offset * $dbu)}]
+  if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
+    set buffer_x [expr {[$macro_box xMin] - $offset - [[$buffer getMaster] getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $offset}]
+  }
+  set buffer_y [expr {min(max(int($pin_y), [$macro_box yMin] + $offset), [$macro_box yMax] - $offset)}]
+  $buffer setLocation [expr {int($buffer_x)}] [expr {int($buffer_y)}]
   $buffer setPlacementStatus PLACED
   set output_net [odb::dbNet_create $block ${name}_net]
   $output_net setSigType CLOCK
@@ -160,6 +170,26 @@ foreach entry $detached {
 global_connect
 
 set_propagated_clock [all_clocks]
+
+# The free branches reached their registers 40 to 70 ps ahead of the
+# gated ones, and most port registers are free, so port skew failed. A
+# partition's tree is balanced branch by branch here, gates included, once
+# repair has sized the tree's drivers: before that, a gate's subtree read
+# 50 ps earlier than it came out.
+set balance_cells 0
+if {[llength $partition_pins] == 0 && $clock_balance_rounds > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_design
+  source $root/flow/backend/clock_balance.tcl
+  balance_clock_tree [[$block findBTerm core_clk] getNet] $clock_balance_step $clock_balance_cell \
+    $clock_balance_rounds
+  foreach inst [$block getInsts] {
+    if {[string match clock_delay_* [$inst getName]]} {
+      incr balance_cells
+    }
+  }
+}
 
 if {[llength $partition_pins] > 0} {
   detailed_placement
@@ -214,6 +244,7 @@ set report [open $out/5_1_cts.rpt w]
 puts $report "placed cells       $cells"
 puts $report "clock buffers      $clock_buffers"
 puts $report "hold buffers       $hold_buffers"
+puts $report "balance cells      $balance_cells"
 puts $report "setup WNS ss       [ns [sta::worst_slack -corner ss -max]] ns"
 puts $report "setup TNS ss       [ns [sta::total_negative_slack -corner ss -max]] ns"
 puts $report "hold WNS ss        [ns [sta::worst_slack -corner ss -min]] ns"

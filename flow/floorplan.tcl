@@ -19,37 +19,16 @@ proc master_area {master} {
   return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-# Outline. Flops are counted at the area of their scan twin, so the
-# utilization holds after the swap below.
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name [$master getName]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + [master_area $master]}]
-    continue
-  }
-  if {[regexp {^(DFFHQNx[1-3])(_ASAP7_75t_.*)$} $name -> base tail]} {
-    set master [$db findMaster $scan_twin($base)$tail]
-  }
-  set cell_area [expr {$cell_area + [master_area $master]}]
-}
-
-# The core keeps the utilization and the die keeps the aspect ratio, which
-# the top sees. Die height over width is core_aspect, so the core is a
-# little wider than that, by the difference of the margins.
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set margin_x [expr {round($core_margin / $site_width) * $site_width}]
-set margin_y [expr {round($core_margin / $row_height) * $row_height}]
-set linear [expr {2 * $margin_y / $core_aspect - 2 * $margin_x}]
-set core_height [expr {(-$linear + sqrt($linear * $linear + 4 * $core_area / $core_aspect)) * $core_aspect / 2}]
-set rows [expr {int(round($core_height / $row_height))}]
+# Outline. The die is the one frozen with the RTL, so that a later change
+# to the logic can't move it. The core takes what the margins leave, in
+# whole rows and sites, centred on the die.
+lassign $die_size die_width die_height
+set rows [expr {int(floor(($die_height - 2 * $core_margin) / $row_height + 1e-6))}]
+set sites [expr {int(floor(($die_width - 2 * $core_margin) / $site_width + 1e-6))}]
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set sites [expr {int(round(($die_height / $core_aspect - 2 * $margin_x) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
+set margin_x [expr {round(($die_width - $core_width) / 2 / $site_width) * $site_width}]
+set margin_y [expr {round(($die_height - $core_height) / 2 / $row_height * 2) * $row_height / 2}]
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

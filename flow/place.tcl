@@ -180,7 +180,7 @@ if {$stop_after_global} {
 # the other wide nets. The slew repair alone strings them into long chains.
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose

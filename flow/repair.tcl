@@ -34,6 +34,8 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+# Setup repair left slew misses behind in the tile (22 pins up to 0.37 ns).
+repair_design
 repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
 detailed_placement
 

@@ -34,6 +34,15 @@ read_slang --threads 8 -D SYNTHESIS -D BGS_LANES=$lanes --top $design {*}$rtl_fi
 setattr -unset init
 hierarchy -check -top $design
 
+# Registers that the settings keep apart, such as copies that each drive
+# one part of a wide select, which synthesis would merge as equal
+if {[info exists kept_registers]} {
+  yosys proc
+  foreach pattern $kept_registers {
+    yosys setattr -set keep 1 w:$pattern %ci1 c:* %i
+  }
+}
+
 # generic synthesis, flattened within the level
 synth -top $design -flatten -run :fine {*}$synth_options
 synth -top $design -run fine:check -noabc {*}$synth_options

@@ -12,17 +12,18 @@ VIEWS := $(OUT)/views
 
 .PHONY: views top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-repair top-final
 
-ifneq ($(LEVEL),urchin_bgs)
-# The views of LEVEL, each written in an OpenROAD session of its own
-views: $(VIEWS)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib) \
-  $(foreach mode,func shift,$(VIEWS)/$(LEVEL)_$(mode).sdc)
-
+# typical Liberty, for the TT views
 $(LIB)/.unpacked_tt:
 	mkdir -p $(LIB)
 	for file in $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2*.lib*; do \
 	  zcat -f $$file > $(LIB)/$$(basename $$file .gz); \
 	done
 	touch $@
+
+ifneq ($(LEVEL),urchin_bgs)
+# The views of LEVEL, each written in an OpenROAD session of its own
+views: $(VIEWS)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib) \
+  $(foreach mode,func shift,$(VIEWS)/$(LEVEL)_$(mode).sdc)
 
 $(VIEWS)/views.hash: FORCE
 	@$(STAMP) $@ $(OUT)/$(VIEW_STAGE).odb $(OUT)/$(VIEW_STAGE).spef flow/views_partition.tcl flow/views_constraints.tcl \
@@ -58,14 +59,17 @@ UNIT_VIEWS := build/bgs_splat_slice/views
 VIEW_DIRS := $(TILE_VIEWS) $(UNIT_VIEWS)
 TOP_VIEWS := $(foreach suffix,.lef _SS.lib _FF.lib _SS.latency,$(TILE_VIEWS)/bgs_tile$(suffix)) \
   $(foreach suffix,.lef _SS.lib _FF.lib _SS.latency,$(UNIT_VIEWS)/bgs_splat_slice$(suffix))
-TOP_ENV := FLOW_THREADS=$(THREADS) FLOW_ROOT=$(CURDIR) FLOW_RTL=$(abspath $(RTL)) FLOW_OUT=$(CURDIR)/$(TOP_OUT) \
+# The top runs alone, after its partitions, on 12 of the 15 cores.
+TOP_THREADS := 12
+TOP_ENV := FLOW_THREADS=$(TOP_THREADS) FLOW_ROOT=$(CURDIR) FLOW_RTL=$(abspath $(RTL)) FLOW_OUT=$(CURDIR)/$(TOP_OUT) \
   FLOW_LIB_DIR=$(CURDIR)/$(LIB) FLOW_SDC="$(abspath $(TOP_SDC))" LEVEL=urchin_bgs LANES=$(LANES) \
   FLOW_VIEW_DIRS="$(abspath $(VIEW_DIRS))"
 TOP_COMMON := flow/platform.tcl $(TOP_SETTINGS) $(TOOLS)
 TOP_OPENROAD_COMMON := $(TOP_COMMON) flow/views.tcl flow/checks.tcl flow/top_views.tcl \
   flow/pins.tcl flow/top_pins.tcl $(TOP_VIEWS)
 
-TOP_BACKEND := flow/level.tcl flow/backend/platform.tcl flow/backend/urchin_bgs.tcl flow/backend/partition_clock.tcl
+TOP_BACKEND := flow/level.tcl flow/backend/platform.tcl flow/backend/urchin_bgs.tcl flow/backend/partition_clock.tcl \
+  flow/backend/clock_balance.tcl
 
 top_run = $(TOP_ENV) $(1) > $(TOP_OUT)/$(2).log 2>&1 || (tail -n 40 $(TOP_OUT)/$(2).log; false)
 top_openroad = $(call top_run,openroad -no_init -exit flow/$(1).tcl,$(2))

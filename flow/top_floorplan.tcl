@@ -56,18 +56,18 @@ proc on_grid {value} {
 set tile_step [on_grid [expr {$tile_width + $partition_channel}]]
 set unit_gap [on_grid $partition_channel]
 
-# Outline. The width holds the tile row and the side margins, the height is
-# half of it, in whole rows and sites.
-set row_width [expr {3 * $tile_step + $tile_width}]
-set core_width_wanted [expr {$row_width + 2 * $side_margin}]
-set die_height_wanted [expr {($core_width_wanted + 2 * $die_margin) / $die_aspect}]
-set rows [expr {int(round(($die_height_wanted - 2 * $die_margin) / $row_height))}]
-set die_height [expr {$rows * $row_height + 2 * $die_margin}]
-set die_width [expr {$die_aspect * $die_height}]
+# Outline, frozen with the RTL. The tile row with its side margins must
+# fit in the core, in whole rows and sites.
+lassign $die_size die_width die_height
 set core_width [expr {$die_width - 2 * $die_margin}]
+set row_width [expr {3 * $tile_step + $tile_width}]
+if {$row_width + 2 * $side_margin > $core_width + 1e-6} {
+  error "tile row of $row_width um and its margins do not fit a core $core_width um wide"
+}
 set sites [expr {int(round($core_width / $site_width))}]
-if {abs($sites * $site_width - $core_width) > 1e-6} {
-  error "core width $core_width um is not a whole number of sites"
+set rows [expr {int(round(($die_height - 2 * $die_margin) / $row_height))}]
+if {abs($sites * $site_width - $core_width) > 1e-6 || abs($rows * $row_height + 2 * $die_margin - $die_height) > 1e-6} {
+  error "core of the die $die_width x $die_height um is not whole sites and rows"
 }
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

@@ -19,7 +19,8 @@ set abc_load_ff 3.898
 set partition_channel 12.0
 set side_margin 8.0
 set die_margin 1.08
-set die_aspect 2.0
+# the 2:1 outline frozen with the RTL
+set die_size {581.04 290.52}
 set partition_halo 1.0
 set macro_orientations {R0 MX MY R180}
 

@@ -70,8 +70,13 @@ proc set_flow_derates {} {
   set_timing_derate -late 1.05
 }
 
+# Clock wires are estimated at M5, where the tree is routed. The platform's
+# own clock estimate is 2.7 times M5's resistance: on the top's built tree
+# it read 215 hold misses (-64 ps) where M5's read none, and repair at
+# global route then added 856 hold buffers.
 proc set_flow_parasitics {} {
   source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
 }
 
 proc set_flow_dont_use {} {

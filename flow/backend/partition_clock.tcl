@@ -18,56 +18,13 @@ set partition_clock_delay_cell BUFx4_ASAP7_75t_L
 set partition_clock_max_delay_cells 40
 set partition_clock_rounds 10
 
+# The builder's tree over the sparse top clocks the edge regions 90 to
+# 180 ps after the logic at the north centre, so the top's own tree is
+# balanced before the partitions are hung.
+source $root/flow/backend/clock_balance.tcl
+
 namespace eval partition_clock {
-  variable serial 0
 
-  # a clock buffer at (x, y) in um, driven from input_net; its output net
-  proc buffer {master x y input_net prefix} {
-    variable serial
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    incr serial
-    set name "${prefix}_$serial"
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    if {$inst eq "NULL"} {
-      error "partition clock: no master $master"
-    }
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $input_net
-      } elseif {[$iterm isOutputSignal]} {
-        $iterm connect $net
-      }
-    }
-    return [list $inst $net]
-  }
-
-  # One delay buffer between a buffer's input net and that buffer, at the
-  # buffer's place; the chain grows towards the root.
-  proc delay_before {inst master} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set input ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
-        set input $iterm
-      }
-    }
-    if {$input eq ""} {
-      error "partition clock: no clock input on [$inst getName]"
-    }
-    set net [$input getNet]
-    lassign [$inst getLocation] x y
-    $input disconnect
-    lassign [buffer $master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $net \
-      partition_clock_delay] delay output
-    $input connect $output
-    return $delay
-  }
 
   # Take out the delay cell next to a buffer, if its input has one; 1 if so.
   proc delay_remove {inst} {
@@ -206,167 +163,6 @@ namespace eval partition_clock {
     return $found
   }
 
-  proc update {} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-  }
-}
-
-# The builder's tree over the sparse top clocks the edge regions 90 to
-# 180 ps after the logic at the north centre. Before the partitions are
-# hung, each branch of the top's own tree is brought to the mean arrival
-# of its latest sibling: top down, every buffer or gate whose registers
-# arrive early on average gets delay cells at its input. Differences under
-# half a delay cell's step are left.
-set top_tree_step 23.0
-set top_tree_rounds 3
-
-namespace eval top_tree {
-  # clock arrival of every register clock pin, slow corner, ps
-  proc register_arrivals {} {
-    set found [dict create]
-    foreach pin [sta::all_registers -clock_pins] {
-      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-      if {[dict exists $times core_clk ss]} {
-        dict set found [sta::get_full_name $pin] [expr {[dict get $times core_clk ss] * 1e12}]
-      }
-    }
-    return $found
-  }
-
-  proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        return [$iterm getNet]
-      }
-    }
-    return NULL
-  }
-
-  # {sum count} of register arrivals below a net, through buffers and gates
-  proc subtree {net arrivals} {
-    set sum 0.0
-    set count 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match ICG* $master]} {
-        set below [output_net $inst]
-        if {$below ne "NULL"} {
-          lassign [subtree $below $arrivals] s c
-          set sum [expr {$sum + $s}]
-          incr count $c
-        }
-      } else {
-        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-        if {$pin eq "" || $pin eq "NULL"} {
-          continue
-        }
-        set name [sta::get_full_name $pin]
-        if {[dict exists $arrivals $name]} {
-          set sum [expr {$sum + [dict get $arrivals $name]}]
-          incr count
-        }
-      }
-    }
-    return [list $sum $count]
-  }
-
-  # Delay for the early children of a net, then the same below each child.
-  # Registers straight on the net count as one more child: when they are
-  # early, they move to a delay cell of their own. Returns the number of
-  # delay cells added.
-  proc balance {net arrivals step master} {
-    set children {}
-    set direct {}
-    set direct_sum 0.0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set name [[$inst getMaster] getName]
-      if {![string match BUF* $name] && ![string match ICG* $name]} {
-        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-        if {$pin ne "" && $pin ne "NULL" && [dict exists $arrivals [sta::get_full_name $pin]]} {
-          lappend direct $iterm
-          set direct_sum [expr {$direct_sum + [dict get $arrivals [sta::get_full_name $pin]]}]
-        }
-        continue
-      }
-      set below [output_net $inst]
-      if {$below eq "NULL"} {
-        continue
-      }
-      lassign [subtree $below $arrivals] sum count
-      if {$count > 0} {
-        lappend children [list $inst $below [expr {$sum / $count}]]
-      }
-    }
-    if {[llength $children] == 0} {
-      return 0
-    }
-    set means [lmap child $children {lindex $child 2}]
-    if {[llength $direct] > 0} {
-      set direct_mean [expr {$direct_sum / [llength $direct]}]
-      lappend means $direct_mean
-    }
-    set latest [tcl::mathfunc::max {*}$means]
-    set added 0
-    if {[llength $direct] > 0} {
-      set cells [expr {int(round(($latest - $direct_mean) / $step))}]
-      if {$cells > 0} {
-        set block [ord::get_db_block]
-        set dbu [$block getDbUnitsPerMicron]
-        set x 0.0
-        set y 0.0
-        foreach iterm $direct {
-          lassign [[$iterm getInst] getLocation] ix iy
-          set x [expr {$x + double($ix) / $dbu}]
-          set y [expr {$y + double($iy) / $dbu}]
-        }
-        set x [expr {$x / [llength $direct]}]
-        set y [expr {$y / [llength $direct]}]
-        lassign [partition_clock::buffer $master $x $y $net partition_clock_delay] leaf leaf_net
-        foreach iterm $direct {
-          $iterm disconnect
-          $iterm connect $leaf_net
-        }
-        for {set k 1} {$k < $cells} {incr k} {
-          partition_clock::delay_before $leaf $master
-        }
-        incr added $cells
-      }
-    }
-    foreach child $children {
-      lassign $child inst below mean
-      set cells [expr {int(round(($latest - $mean) / $step))}]
-      for {set k 0} {$k < $cells} {incr k} {
-        partition_clock::delay_before $inst $master
-      }
-      incr added $cells
-      incr added [balance $below $arrivals $step $master]
-    }
-    return $added
-  }
-}
-
-proc balance_top_tree {root_net} {
-  set total 0
-  for {set round 0} {$round < $::top_tree_rounds} {incr round} {
-    partition_clock::update
-    set arrivals [top_tree::register_arrivals]
-    set added [top_tree::balance $root_net $arrivals $::top_tree_step $::partition_clock_delay_cell]
-    puts "top tree: round $round, $added delay cells"
-    incr total $added
-    if {$added == 0} {
-      break
-    }
-  }
-  return $total
 }
 
 # entries: {pin net levels} of each detached partition clock pin
@@ -385,7 +181,8 @@ proc balance_partition_clocks {entries} {
   set root_y [expr {min(max($root_y, double([$core yMin]) / $dbu + 2.0), double([$core yMax]) / $dbu - 2.0)}]
 
   set_propagated_clock [all_clocks]
-  set top_tree_cells [balance_top_tree $port_net]
+  set top_tree_cells [balance_clock_tree $port_net $::clock_balance_step $::clock_balance_cell \
+    $::clock_balance_rounds]
 
   # The top's own tree, as the builder left it, hangs on a buffer at the
   # port, in front of which its delay goes.
@@ -395,14 +192,14 @@ proc balance_partition_clocks {entries} {
       lappend top_loads $iterm
     }
   }
-  lassign [partition_clock::buffer $::partition_clock_repeater $root_x $root_y $port_net \
+  lassign [clock_balance::buffer $::partition_clock_repeater $root_x $root_y $port_net \
     top_clock_root] top_root top_net
   foreach iterm $top_loads {
     $iterm disconnect
     $iterm connect $top_net
   }
 
-  lassign [partition_clock::buffer $::partition_clock_repeater $root_x $root_y $port_net \
+  lassign [clock_balance::buffer $::partition_clock_repeater $root_x $root_y $port_net \
     partition_clock_root] trunk_root trunk_net
   set boxes [partition_clock::outlines $::partition_clock_clearance]
 
@@ -439,7 +236,7 @@ proc balance_partition_clocks {entries} {
     set first ""
     foreach point [partition_clock::along $points $::partition_clock_spacing] {
       lassign $point x y
-      lassign [partition_clock::buffer $::partition_clock_repeater $x $y $net partition_clock] repeater net
+      lassign [clock_balance::buffer $::partition_clock_repeater $x $y $net partition_clock] repeater net
       if {$first eq ""} {
         set first $repeater
       }
@@ -452,7 +249,7 @@ proc balance_partition_clocks {entries} {
   }
   global_connect
   set_propagated_clock [all_clocks]
-  partition_clock::update
+  clock_balance::update
 
   # Each branch that is early, the top's own tree included, gets delay
   # cells at its root: one first, to measure the step, then the number that
@@ -489,7 +286,7 @@ proc balance_partition_clocks {entries} {
         set cells [expr {max(-$count, min($cells, $::partition_clock_max_delay_cells - $count))}]
       }
       for {set k 0} {$k < $cells} {incr k} {
-        partition_clock::delay_before $root $::partition_clock_delay_cell
+        clock_balance::delay_before $root $::partition_clock_delay_cell partition_clock_delay
       }
       for {set k 0} {$k < -$cells} {incr k} {
         partition_clock::delay_remove $root
@@ -502,7 +299,7 @@ proc balance_partition_clocks {entries} {
     if {!$changed} {
       break
     }
-    partition_clock::update
+    clock_balance::update
     set new_arrivals [partition_clock::arrivals $names $latencies]
     set new_steps {}
     set new_counts {}
@@ -527,7 +324,7 @@ proc balance_partition_clocks {entries} {
 # the balance as it stands, appended to the stage's balance report
 proc partition_clock_report {when} {
   lassign $::partition_clock_summary branches target round top_tree_cells
-  partition_clock::update
+  clock_balance::update
   set report [open $::out/5_1_cts_balance.rpt a]
   puts $report "Partition clock balance at SS (ps), $when: pin arrival + the partition's mean latency"
   puts $report [format "%-28s %8s %8s %8s" branch pin latency registers]
@@ -543,7 +340,7 @@ proc partition_clock_report {when} {
       incr delays
     }
   }
-  puts $report "delay cells        $delays ($::partition_clock_delay_cell), $top_tree_cells of them in the top's own tree"
+  puts $report "delay cells        $delays ($::partition_clock_delay_cell) on the partition branches, $top_tree_cells in the top's own tree"
   puts $report [format "target             %.1f (the latest branch without delay)" $target]
   puts $report "rounds             $round"
   puts $report ""

@@ -15,7 +15,9 @@ set macro_clock_levels 0
 set cts_setup_margin 10
 set hold_margin 10
 set route_setup_margin 5
-set route_hold_margin 5
+# Flat timing saw the scan inputs into the partitions 4 ps short of hold
+# in shift, which the top alone passed with 5 ps in hand.
+set route_hold_margin 10
 set route_adjustments {M2 0.3 M3 0.15 M4 0.1 M5 0.1 M6 0.05 M7 0.05}
 
 # Channels between the tiles, for the global-route overflow check
@@ -25,12 +27,4 @@ set partition_channels {
   {tile23 {bgs_tile 2} {bgs_tile 3}}
 }
 set route_end_iteration 10
-
-# Every repair after the tree keeps 10% of slew and load in hand: the top's
-# long nets came out of routing up to 20 ps over the slow corner's limit.
-if {[info commands flow_repair_design] eq ""} {
-  rename repair_design flow_repair_design
-  proc repair_design {args} {
-    flow_repair_design -slew_margin 10 -cap_margin 10 {*}$args
-  }
-}
+set clock_balance_rounds 5
