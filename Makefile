@@ -203,6 +203,7 @@ include flow/flat.mk
 include flow/eco.mk
 include tests/reset_x.mk
 include tests/scan.mk
+include tests/splat.mk
 
 # continuous integration
 include tests/ci.mk

@@ -154,3 +154,111 @@ flow.
        domain's reset indication, and a reset seen meanwhile cancels the
        event (ERROR for START, no DONE).
      - ``resets``: each reset in every cycle of the handshakes
+
+Splat write-back
+----------------
+
+After RTL freeze the tile missed setup by 88 ps at SS from the forwarding
+select (``take_newer``) into the register file write data. The accumulator
+now writes each sum back from a register one cycle later, forwards a third
+sum in flight (``oldest_sum``), and starts the row flush a cycle later, at
+``written_last``. The cases below were worked through the changed RTL cycle
+by cycle and then run in a block testbench of ``tile_splat`` written from the
+specification (``make splat-test``, one run of 53,000 cycles that checks
+every flushed word against a sum per vertex and row). Cycle ``t`` is the
+cycle in which the tile accepts an update. A severity of none means that the
+case holds. The self-test (``make splat-test-selftest``) plants two faults in
+a copy of the RTL, and the test must fail on each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - One vertex updated 1, 2, 3 and 4 cycles apart. The sum of the update
+       at ``t`` is written during ``t + 3``, so the updates at ``t + 1`` to
+       ``t + 3`` read the old word.
+     - none
+     - Holds. Those three updates take ``newer_sum``, ``older_sum`` and
+       ``oldest_sum``, the newest match first, and the update at ``t + 4``
+       reads the new word. With ``take_oldest`` held at 0 the test reports
+       1,386 mismatches.
+     - ``splat-test``: directed repeats of one vertex, and 1,697 to 4,264
+       repeats at each distance in the random rows
+   * - W2
+     - The update that ends a row goes to vertex 0, which the flush reads
+       first, with further updates of vertex 0 one to three cycles before it.
+     - none
+     - Holds. The last write takes effect at the end of ``t + 3`` and the
+       flush reads vertex 0 in ``t + 4``. A flush started at ``sum_last``
+       reads in ``t + 3`` and writes the previous sum to the bank (184
+       mismatches).
+     - ``splat-test``: directed rows 1 to 4 and random rows that end on
+       vertex 0 (169 rows)
+   * - W3
+     - The first updates of row ``y + 1`` go to a vertex that the last
+       updates of row ``y`` wrote 1 to 4 cycles earlier, while the register
+       files swap at ``update_last``.
+     - none
+     - Holds. Every forwarding compare includes the register file, and the
+       new file's touched bits are cleared at the row end, so the new row
+       starts from zero and the old row keeps its sum.
+     - ``splat-test``: directed rows 2 and 3 and random row starts (186
+       repeats across a swap)
+   * - W4
+     - Rows of the minimum 128 cycles back to back.
+     - none
+     - Holds. The last bank write of a row comes 69 cycles after its end,
+       before the next row ends, and the flush never meets the next row's
+       register file.
+     - ``splat-test``: 16 rows of 128 cycles in the directed frame and 175
+       in all, each row checked complete before the next one ends
+   * - W5
+     - SPLAT or a core reset while updates and a flush are in flight.
+     - none
+     - Holds. Both clear the pipeline valids, ``landed_valid`` included, and
+       the flush, so no bank write or done follows. SPLAT also clears the
+       touched bits, so the new frame starts from zero although the register
+       files keep the old words. The partition rules never send SPLAT during
+       a frame, so that case is a robustness check.
+     - ``splat-test``: one of each, then a full frame from random register
+       and register file contents
+   * - W6
+     - The accumulate must complete within one cycle after the registered
+       read data, and the write pins must be driven from registers.
+     - none
+     - Holds by structure. In the elaborated module the read data reaches
+       ``sum``, which is captured in ``newer_sum`` in the cycle the data
+       arrives, and no register file write pin. Before the change it reached
+       ``rf_write_data``. Setup at SS was not rerun.
+     - a Yosys fan-out query on ``tile_splat``, with timing left to the next
+       tile run
+   * - W7
+     - One flop more on the path from ``upd_last`` of row 23 to
+       ``ctl_done``.
+     - none
+     - Holds. ``ctl_done`` now comes 72 cycles after the port cycle of that
+       update, as the interface states. The sequencer waits for the done of
+       every tile, and no other stated latency or throughput counts the
+       splat tail.
+     - ``splat-test``: done exactly 70 cycles after the row end at the
+       accumulator, plus the tile's input and output registers
+   * - W8
+     - Icarus simulated the accumulator wrongly. ``accumulate`` read
+       ``share_u``, ``share_v`` and ``sum_confidence`` from the module, and
+       Icarus re-evaluates a continuous assignment only when its arguments
+       change, so in the test's first frame vertex 0 of row 0 is written as
+       ``2ed3747b3dd003ae`` instead of ``2f0c6c8ad7c003c2``. The change adds a
+       fourth such assignment (``from_oldest``). Verilator and Yosys are not
+       affected.
+     - minor
+     - Fixed: ``accumulate`` takes the shares and the weight as arguments.
+       The test then passes in Icarus too.
+     - ``splat-test`` on Verilator in CI; the Icarus run used a copy of the
+       testbench without its unpacked array parameters, which Icarus does
+       not support, and is not in CI

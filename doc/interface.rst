@@ -437,7 +437,7 @@ Tile latencies, from a command at the tile port in cycle ``c``:
      - LANES 1
      - LANES 2
    * - SPLAT
-     - ``ctl_done`` 71 cycles after the port cycle of the update with
+     - ``ctl_done`` 72 cycles after the port cycle of the update with
        ``upd_last`` for row 23
      - same
    * - NORMALIZE

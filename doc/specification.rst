@@ -101,13 +101,30 @@ a cell cancel. The bound on the target error is given under Normalize.
 
 Row accumulation. A tile accumulates the current grid row (its 8 x 8 = 64
 vertices) in one delay-line register file, with one read-modify-write per
-cycle. The sum is complete one cycle after the registered read data, and the
-two newer in-flight sums to the same address are forwarded, so an update to
-the same vertex in consecutive cycles never stalls. When the unit signals the
-end of grid row ``y``, the tile swaps register files and writes the 64
-finished sums to the bank that holds plane ``y``. The flush takes 64 cycles
-and overlaps the next row, which takes at least 128 cycles because a cell is
-at least 2 pixels wide and 2 lines high.
+cycle. An update that the tile accepts in cycle ``t`` reads its vertex in
+that cycle, and the registered read data arrives in cycle ``t + 2``. The sum
+is complete within that one cycle and is captured in a register, which writes
+it back to the register file during cycle ``t + 3``. Writing from a register
+keeps the adders off the macro's write pins.
+
+The write takes effect at the end of cycle ``t + 3``. A read in that cycle
+returns the old word, so only updates from cycle ``t + 4`` on find the new
+sum in the register file. An update therefore reads too early for the writes
+of the updates in the three cycles before it. Their sums are held in
+registers and forwarded instead, the newest one with the same vertex and
+register file taking precedence, so an update to the same vertex in
+consecutive cycles never stalls. For example, when one vertex is updated
+in cycles 10 and 13, the second update reads the word in cycle 13, while the
+first is being written, and adds to the first update's sum, held for three
+cycles. Because the register file is compared too, the first updates of a
+row never take a sum of the row before.
+
+When the unit signals the end of grid row ``y``, the tile swaps register
+files and writes the 64 finished sums to the bank that holds plane ``y``.
+The flush reads its first word four cycles after the update that ends the
+row, once that update's write has taken effect. It takes 64 cycles and
+overlaps the next row, which takes at least 128 cycles because a cell is at
+least 2 pixels wide and 2 lines high.
 
 Normalize
 ---------

@@ -41,6 +41,9 @@ mkdir -p build/ci
 step model-selftest python3 model/test_model.py
 step cases-current python3 model/gen_cases.py --check
 
+# splat accumulator against its reference sums
+step splat-test make splat-test SPLAT_JOBS="$cores"
+
 # function at every level
 for level in urchin_bgs bgs_tile bgs_splat_slice; do
   step "signoff-$level" signoff_check "signoff/$level.toml" "build/ci/$level" --only "${CI_ONLY:-lock,design,bench,coverage,mutants}"

@@ -1,10 +1,11 @@
 // Splat row accumulator. Updates to the tile's columns are weighted, dithered and
 // shifted, then added into the register file of the current grid row in the cycle
-// after the registered read data, with the two newer sums in flight to the same
-// vertex forwarded, so repeated vertices never stall. At the last update of a row the
-// register files swap and the finished row is flushed to its bank in 64 cycles while
-// the next row accumulates. A bitmap per register file marks the vertices written
-// since the row began, and unmarked vertices read as zero.
+// after the registered read data. The sum is written back from a register a cycle
+// later, and the three newer sums in flight to the same vertex are forwarded, so
+// repeated vertices never stall. At the last update of a row the register files swap
+// and the finished row is flushed to its bank in 64 cycles while the next row
+// accumulates. A bitmap per register file marks the vertices written since the row
+// began, and unmarked vertices read as zero.
 module tile_splat (
   input  logic        clk,
   input  logic        gated_clk,
@@ -74,6 +75,8 @@ module tile_splat (
   logic sum_valid;
   logic sum_last;
   logic written_valid;
+  logic written_last;
+  logic landed_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -82,12 +85,16 @@ module tile_splat (
       sum_valid <= 1'b0;
       sum_last <= 1'b0;
       written_valid <= 1'b0;
+      written_last <= 1'b0;
+      landed_valid <= 1'b0;
     end else begin
       product_valid <= accept;
       product_last <= row_end;
       sum_valid <= product_valid;
       sum_last <= product_last;
       written_valid <= sum_valid;
+      written_last <= sum_last;
+      landed_valid <= written_valid;
     end
   end
 
@@ -119,17 +126,22 @@ module tile_splat (
   logic [4:0]  sum_row;
   logic        newer_match;
   logic        older_match;
+  logic        oldest_match;
   logic        take_newer;
   logic        take_older;
+  logic        take_oldest;
   logic [1:0]  take_stored;
   logic [17:0] share_u;
   logic [17:0] share_v;
   logic [7:0]  sum_confidence;
   logic        written_file;
   logic [5:0]  written_vertex;
+  logic        landed_file;
+  logic [5:0]  landed_vertex;
 
   assign newer_match = sum_valid && product_file == sum_file && product_vertex == sum_vertex;
   assign older_match = written_valid && product_file == written_file && product_vertex == written_vertex;
+  assign oldest_match = landed_valid && product_file == landed_file && product_vertex == landed_vertex;
 
   always_ff @(posedge gated_clk) begin
     sum_file <= product_file;
@@ -137,13 +149,16 @@ module tile_splat (
     sum_row <= product_row;
     take_newer <= newer_match;
     take_older <= older_match && !newer_match;
-    take_stored[0] <= product_touched && !newer_match && !older_match && !product_file;
-    take_stored[1] <= product_touched && !newer_match && !older_match && product_file;
+    take_oldest <= oldest_match && !newer_match && !older_match;
+    take_stored[0] <= product_touched && !newer_match && !older_match && !oldest_match && !product_file;
+    take_stored[1] <= product_touched && !newer_match && !older_match && !oldest_match && product_file;
     share_u <= (product_u + 18'(product_dither)) >> shift;
     share_v <= (product_v + 18'(product_dither)) >> shift;
     sum_confidence <= product_confidence;
     written_file <= sum_file;
     written_vertex <= sum_vertex;
+    landed_file <= written_file;
+    landed_vertex <= written_vertex;
   end
 
   // touched bitmaps
@@ -161,30 +176,38 @@ module tile_splat (
     end
   end
 
-  // Accumulate. The three candidate sums are formed in parallel and chosen last, to
+  // Accumulate. The four candidate sums are formed in parallel and chosen last, to
   // keep the wide select fan-out off the path from the register file read data.
   logic [63:0] stored;
   logic [63:0] from_newer;
   logic [63:0] from_older;
+  logic [63:0] from_oldest;
   logic [63:0] from_stored;
   logic [63:0] sum;
   logic [63:0] newer_sum;
   logic [63:0] older_sum;
+  logic [63:0] oldest_sum;
 
-  function automatic logic [63:0] accumulate(input logic [63:0] base);
-    return {base[63:42] + 22'(share_v), base[41:20] + 22'(share_u), base[19:0] + 20'(sum_confidence)};
+  // The shares come in as arguments: Icarus re-evaluates a continuous
+  // assignment only when its arguments change, and summed stale shares.
+  function automatic logic [63:0] accumulate(input logic [63:0] base, input logic [17:0] add_u,
+                                             input logic [17:0] add_v, input logic [7:0] add_weight);
+    return {base[63:42] + 22'(add_v), base[41:20] + 22'(add_u), base[19:0] + 20'(add_weight)};
   endfunction
 
   assign stored = (rf_read_data[0] & {64{take_stored[0]}}) | (rf_read_data[1] & {64{take_stored[1]}});
-  assign from_newer = accumulate(newer_sum);
-  assign from_older = accumulate(older_sum);
-  assign from_stored = accumulate(stored);
+  assign from_newer = accumulate(newer_sum, share_u, share_v, sum_confidence);
+  assign from_older = accumulate(older_sum, share_u, share_v, sum_confidence);
+  assign from_oldest = accumulate(oldest_sum, share_u, share_v, sum_confidence);
+  assign from_stored = accumulate(stored, share_u, share_v, sum_confidence);
 
   always_comb begin
     if (take_newer) begin
       sum = from_newer;
     end else if (take_older) begin
       sum = from_older;
+    end else if (take_oldest) begin
+      sum = from_oldest;
     end else begin
       sum = from_stored;
     end
@@ -193,6 +216,7 @@ module tile_splat (
   always_ff @(posedge gated_clk) begin
     newer_sum <= sum;
     older_sum <= newer_sum;
+    oldest_sum <= older_sum;
   end
 
   // flush of the finished row
@@ -204,6 +228,8 @@ module tile_splat (
   logic [5:0] drain_vertex [2];
   logic       drain_touched [2];
 
+  // The flush starts at written_last, a cycle after its file and plane are taken,
+  // because the last write of the row lands only then.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       flush_active <= 1'b0;
@@ -211,7 +237,7 @@ module tile_splat (
       drain_valid[0] <= 1'b0;
       drain_valid[1] <= 1'b0;
     end else begin
-      if (sum_last) begin
+      if (written_last) begin
         flush_active <= 1'b1;
         flush_vertex <= '0;
       end else if (flush_active) begin
@@ -259,11 +285,14 @@ module tile_splat (
       flushing = flush_active && int'(flush_file) == file;
       rf_read_enable[file] = flushing || (accept && int'(fill_file) == file);
       rf_read_address[file] = flushing ? flush_vertex : vertex;
-      rf_write_enable[file] = sum_valid && int'(sum_file) == file;
+      rf_write_enable[file] = written_valid && int'(written_file) == file;
     end
   end
 
-  assign rf_write_address = sum_vertex;
-  assign rf_write_data = sum;
+  // Write back from the registered sum, so that no macro write pin waits on the
+  // accumulate. A read issued up to three cycles after an update misses its write,
+  // hence the third forwarded sum.
+  assign rf_write_address = written_vertex;
+  assign rf_write_data = newer_sum;
 
 endmodule
