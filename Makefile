@@ -204,6 +204,7 @@ include flow/eco.mk
 include tests/reset_x.mk
 include tests/scan.mk
 include tests/splat.mk
+include tests/equivalence.mk
 
 # continuous integration
 include tests/ci.mk

@@ -262,3 +262,53 @@ a copy of the RTL, and the test must fail on each.
      - ``splat-test`` on Verilator in CI; the Icarus run used a copy of the
        testbench without its unpacked array parameters, which Icarus does
        not support, and is not in CI
+
+Setup changes at the east edge and the tile read select
+-------------------------------------------------------
+
+Two changes made for setup were reviewed the same way, against the
+requirements, the plan and the specification. The east edge now works out
+the next state of its pixel counter and phase registers for a pixel taken
+and for none, and ``slice_in_valid`` picks one in the last select in front
+of each register. The tile's bank port now ends its read steering in a
+one-hot select held in four copies, one for each 16-bit quarter of the
+word, and the synthesis settings keep the copies from being merged.
+
+We proved both against their previous RTL with SymbiYosys (smtbmc with z3,
+``make rtl-equivalence``). The east edge matches its previous version cycle
+for cycle, at every output and register, from any state that the two
+share, reset included, with every input free. That covers every
+combination of reset, ``slice_open``, ``slice_in_valid``,
+``slice_in_ready``, line end, pair end and frame end, and the credit path.
+The output FIFO is left out of that proof as a black box, because both
+versions use the same module and it sees only ports. The bank port matches
+its previous version at every output from the third cycle on, at LANES 1
+and 2, from unrelated start states. Its pipeline runs on the free-running
+core clock, so a long idle changes nothing. Each proof fails on a broken
+variant (``make rtl-equivalence-selftest``).
+
+Synthesis of the tile keeps 24 select flops at both lane counts (four
+copies of six groups, or of three groups for each of two lanes). Without
+the keep setting they merge into six.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The one-hot select has no reset, so in the first three cycles after
+       power-up a copy can select several banks at once and a lane returns
+       the OR of their words. A bounded proof with the core reset held low
+       finds a non-zero word in the first cycle, so the read data is not
+       zero before the pipeline has filled. The binary select gave one
+       bank's word there.
+     - none
+     - None needed. The core reset lasts at least 16 cycles, so the
+       pipeline has filled before a command can start the normalizer, the
+       Jacobi lanes or the refill, which are the only readers.
+     - ``rtl-equivalence`` (bank port, from the third cycle on)

@@ -465,7 +465,10 @@ The top's port budgets are the specification's: the splat stream at the
 west edge 450 ps of input and output delay, the slice stream at the east
 edge 650 ps, and AHB-Lite on ``fabric_clk`` 1.0 ns (``hresetn`` included),
 each in the functional mode only. The slice ports leave 320 ps inside the
-block, so their registers sit at the east edge.
+block, so their registers sit at the east edge. The edge works out the next
+state of its pixel counter and phase registers twice, for a pixel taken and
+for none, from registers alone, and ``slice_in_valid`` only picks between
+them in the last select in front of each register.
 
 Memories
 --------
@@ -493,7 +496,10 @@ Memories
      - as the bank
 
 The macros have a clock-to-output of 218 ps and a setup of 50 ps. Their
-read data is registered before any logic. Simulation models of the three
+read data is registered before any logic. In the tile, each lane then takes
+the registered word of the bank that it read through an AND-OR select with a
+one-hot register per bank group, held in four copies, one for each 16-bit
+quarter of the word, so that no single select net spans the tile. Simulation models of the three
 macros, written to this behaviour, are in ``rtl/models/``.
 
 Floorplan

@@ -49,6 +49,10 @@ for level in urchin_bgs bgs_tile bgs_splat_slice; do
   step "signoff-$level" signoff_check "signoff/$level.toml" "build/ci/$level" --only "${CI_ONLY:-lock,design,bench,coverage,mutants}"
 done
 
+# retimed RTL against its previous version
+step rtl-equivalence make rtl-equivalence EQUIVALENCE_OUT=build/ci/equivalence
+step rtl-equivalence-selftest make rtl-equivalence-selftest EQUIVALENCE_OUT=build/ci/equivalence
+
 # the tile through global placement, with its floorplan check and self-test
 step tile-flow make ci-flow
 

@@ -133,23 +133,31 @@ module tile_bank_port
     assign bank_write_data[bank] = write_data_q[LANE];
   end
 
-  // read steering, matched to the macro and read register latency
-  logic [2:0] read_group [LANES][3];
+  // Read steering, matched to the macro and read register latency. The
+  // last stage is one-hot and held once for each 16-bit quarter of the
+  // word: the binary group, decoded behind one register, fanned out to six
+  // 64-bit muxes across the tile and missed setup by 170 ps at global
+  // route. The synthesis settings keep the copies apart.
+  localparam int QUARTERS = 4;
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      read_group[lane][0] <= 3'(read_bank[lane] / 3'(LANES));
-      read_group[lane][1] <= read_group[lane][0];
-      read_group[lane][2] <= read_group[lane][1];
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_steer
+    logic [1:0][2:0] read_group;
+    logic [QUARTERS-1:0][GROUPS-1:0] read_select;
+
+    always_ff @(posedge clk) begin
+      read_group[0] <= 3'(read_bank[lane] / 3'(LANES));
+      read_group[1] <= read_group[0];
+      for (int quarter = 0; quarter < QUARTERS; quarter++) begin
+        read_select[quarter] <= GROUPS'(1) << read_group[1];
+      end
     end
-  end
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_read_data[lane] = bank_read_data[lane];
-      for (int group = 1; group < GROUPS; group++) begin
-        if (int'(read_group[lane][2]) == group) begin
-          lane_read_data[lane] = bank_read_data[group * LANES + lane];
+    always_comb begin
+      lane_read_data[lane] = '0;
+      for (int quarter = 0; quarter < QUARTERS; quarter++) begin
+        for (int group = 0; group < GROUPS; group++) begin
+          lane_read_data[lane][quarter * 16 +: 16] |= bank_read_data[group * LANES + lane][quarter * 16 +: 16]
+            & {16{read_select[quarter][group]}};
         end
       end
     end

@@ -51,6 +51,22 @@ module bgs_east_edge (
   logic        ready_if_take;
   logic        ready_if_idle;
 
+  typedef struct packed {
+    logic [10:0] pixels_left;
+    logic [6:0]  cell_line;
+    logic [4:0]  cell_row;
+    logic        pair_line_flag;
+    logic        final_line_flag;
+    logic        open;
+    logic        waiting;
+    logic        complete;
+    logic        refill_request;
+  } edge_state_t;
+
+  edge_state_t state_if_take;
+  edge_state_t state_if_idle;
+  edge_state_t state_if_valid;
+
   // geometry: 32 cw pixels a line, ch lines a cell row, and the line in the
   // cell after which the next line needs the next row pair
   always_ff @(posedge core_clk) begin
@@ -68,45 +84,66 @@ module bgs_east_edge (
   assign next_cell_line = (cell_line == cell_line_last) ? 7'd0 : cell_line + 7'd1;
   assign next_cell_row = (cell_line == cell_line_last) ? cell_row + 5'd1 : cell_row;
 
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      pixels_left <= 11'd0;
-      cell_line <= 7'd0;
-      cell_row <= 5'd0;
-      pair_line_flag <= 1'b0;
-      final_line_flag <= 1'b0;
-    end else if (slice_open) begin
-      pixels_left <= pixel_last;
-      cell_line <= 7'd0;
-      cell_row <= 5'd0;
-      pair_line_flag <= 1'b0;
-      final_line_flag <= 1'b0;
-    end else if (take) begin
-      if (line_end) begin
-        pixels_left <= pixel_last;
-        cell_line <= next_cell_line;
-        cell_row <= next_cell_row;
-        pair_line_flag <= (next_cell_line == pair_line) & (next_cell_row >= 5'd1) & (next_cell_row <= 5'd22);
-        final_line_flag <= (next_cell_line == cell_line_last) & (next_cell_row == 5'd23);
+  // The counter and phase registers have both next states worked out from
+  // registers alone, for a taken pixel and for an idle cycle, with reset
+  // and slice_open already applied. slice_in_valid then picks one in the
+  // last mux before the flop, because the east ports leave about 320 ps
+  // inside the block.
+
+  // next state without a pixel
+  always_comb begin
+    state_if_idle = '0;
+    if (rst_n) begin
+      state_if_idle.open = slice_open | open;
+      state_if_idle.waiting = waiting & ~unit_done;
+      state_if_idle.complete = complete & ~slice_open;
+      if (slice_open) begin
+        state_if_idle.pixels_left = pixel_last;
       end else begin
-        pixels_left <= pixels_left - 11'd1;
+        state_if_idle.pixels_left = pixels_left;
+        state_if_idle.cell_line = cell_line;
+        state_if_idle.cell_row = cell_row;
+        state_if_idle.pair_line_flag = pair_line_flag;
+        state_if_idle.final_line_flag = final_line_flag;
       end
     end
   end
 
-  // phase state
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      open <= 1'b0;
-      waiting <= 1'b0;
-      complete <= 1'b0;
-      refill_request <= 1'b0;
-    end else begin
-      open <= slice_open | (open & ~(take & frame_end));
-      waiting <= (waiting & ~unit_done) | (take & pair_end);
-      complete <= (complete & ~slice_open) | (take & frame_end);
-      refill_request <= take & pair_end;
+  // next state with a pixel
+  always_comb begin
+    state_if_take = state_if_idle;
+    if (rst_n) begin
+      state_if_take.open = slice_open | (open & ~frame_end);
+      state_if_take.waiting = (waiting & ~unit_done) | pair_end;
+      state_if_take.complete = (complete & ~slice_open) | frame_end;
+      state_if_take.refill_request = pair_end;
+      if (!slice_open) begin
+        if (line_end) begin
+          state_if_take.pixels_left = pixel_last;
+          state_if_take.cell_line = next_cell_line;
+          state_if_take.cell_row = next_cell_row;
+          state_if_take.pair_line_flag = (next_cell_line == pair_line) & (next_cell_row >= 5'd1) & (next_cell_row <= 5'd22);
+          state_if_take.final_line_flag = (next_cell_line == cell_line_last) & (next_cell_row == 5'd23);
+        end else begin
+          state_if_take.pixels_left = pixels_left - 11'd1;
+        end
+      end
     end
+  end
+
+  assign state_if_valid = slice_in_ready ? state_if_take : state_if_idle;
+
+  // counter and phase registers
+  always_ff @(posedge core_clk) begin
+    pixels_left <= slice_in_valid ? state_if_valid.pixels_left : state_if_idle.pixels_left;
+    cell_line <= slice_in_valid ? state_if_valid.cell_line : state_if_idle.cell_line;
+    cell_row <= slice_in_valid ? state_if_valid.cell_row : state_if_idle.cell_row;
+    pair_line_flag <= slice_in_valid ? state_if_valid.pair_line_flag : state_if_idle.pair_line_flag;
+    final_line_flag <= slice_in_valid ? state_if_valid.final_line_flag : state_if_idle.final_line_flag;
+    open <= slice_in_valid ? state_if_valid.open : state_if_idle.open;
+    waiting <= slice_in_valid ? state_if_valid.waiting : state_if_idle.waiting;
+    complete <= slice_in_valid ? state_if_valid.complete : state_if_idle.complete;
+    refill_request <= slice_in_valid ? state_if_valid.refill_request : state_if_idle.refill_request;
     refill_row <= cell_row + 5'd1;
   end
 
