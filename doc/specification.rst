@@ -600,6 +600,57 @@ the chains are made by the flow.
 Revisions
 ---------
 
-Revision ``base`` truncates at normalize. Revision ``round`` rounds half up
-and clamps to 64 to 960. Only the tile's normalizer differs, and the change
-is made as a functional ECO on the routed tile.
+Both revisions ship. Revision ``base`` truncates at normalize, and revision
+``round`` rounds half up and clamps to the legal chroma range of 64 to 960
+(see Normalize). They differ only in the tile's normalizer, between the
+registers ``doubled_target_u`` and ``doubled_target_v`` and the normalized
+word. A vertex with no weight gets 512 in both. Some targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``Q2``
+     - base
+     - round
+   * - 100
+     - 50
+     - 64
+   * - 1276
+     - 638
+     - 638
+   * - 1277
+     - 638
+     - 639
+   * - 2047 (saturated)
+     - 1023
+     - 960
+
+The base RTL under ``rtl/`` holds no rounding logic and still builds the
+frozen base tile. Revision ``round`` is the patch ``eco/round.patch``, which
+the flow applies to a copy of the RTL, and the round tile is made from the
+routed base tile by a functional ECO (Physical flow, ECO). The splat-and-slice
+unit and the top are the same in both revisions.
+
+The late change must stay within these limits on the tile, against the
+routed base tile that it starts from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - limit
+   * - cells added or resized
+     - at most 300, counting spare gates taken into the logic as added
+   * - move of an existing cell
+     - at most 5 um
+   * - flops and ports
+     - none added
+   * - macros
+     - same instances, masters, places and orientations
+   * - clock tree
+     - same cells in the same places, and every clock net with the same
+       sinks
+
+The testbench checks either revision. With ``+rev=round`` it compares the
+slice output with each case's ``expect_round.hex``, which the model writes
+beside ``expect_base.hex``.

@@ -1,36 +1,61 @@
-# Revision round as a functional ECO on the routed tile
+# Revision round as a functional ECO on the routed base tile
 #
-#   make eco-round-trial             round synthesis, patch of build/bgs_tile/6_final.odb, report
-#   make eco-round-trial ECO_START=build/bgs_tile/4_place.odb   the same patch, placement only
+#   make rtl-round                     build/rtl_round: the RTL with eco/round.patch applied
+#   make eco-round                     the patch of build/bgs_tile/6_final.odb into build/bgs_tile_round
+#   make eco-round ECO_START=build/bgs_tile/4_place.odb   the same patch, placement only
+#   make check-eco                     the result against the late change's limits
+#   make check-eco-selftest            bad copies of the result, which must fail
+#   make check-normalize-equiv         both normalizers against their form at netlist freeze, by proof
+#   make check-normalize-equiv-selftest   revision round against the base, which must fail
 #
 # The base tile is only read here, never rebuilt.
 
+ROUND_RTL := build/rtl_round
+ROUND_PATCH := eco/round.patch
 ECO_BASE_OUT := build/bgs_tile
 ECO_OUT ?= build/bgs_tile_round
 ECO_START ?= $(ECO_BASE_OUT)/6_final.odb
 ECO_START_SPEF := $(abspath $(basename $(ECO_START)).spef)
+ECO_THREADS ?= 4
 ECO_CPUS ?= 0-3
 ECO_SDC := constraints/bgs_tile.sdc constraints/bgs_tile_scan.sdc
-ECO_RTL := $(wildcard $(RTL)/common/*.sv) $(wildcard $(RTL)/tile/*.sv)
+ECO_MACROS := $(shell sed -n 's/^set macro_masters {\(.*\)}/\1/p' flow/bgs_tile.tcl)
+ECO_RTL := $(wildcard $(RTL)/common/*.sv) $(wildcard $(RTL)/tile/*.sv) $(ROUND_PATCH)
 ECO_COMMON := flow/platform.tcl flow/bgs_tile.tcl $(TOOLS)
 ECO_OPENROAD_COMMON := $(ECO_COMMON) flow/views.tcl flow/level.tcl flow/checks.tcl flow/backend/platform.tcl \
   flow/backend/bgs_tile.tcl flow/eco/netlist.tcl
 
-# OpenROAD runs on 4 threads, pinned to ECO_CPUS.
-ECO_ENV := FLOW_THREADS=4 FLOW_ROOT=$(CURDIR) FLOW_RTL=$(abspath $(RTL)) FLOW_OUT=$(abspath $(ECO_OUT)) \
-  FLOW_LIB_DIR=$(CURDIR)/$(LIB) FLOW_SDC="$(abspath $(ECO_SDC))" LEVEL=bgs_tile LANES=1 \
-  FLOW_ECO_CONE=$(abspath $(ECO_OUT))/round_cone.txt
+# OpenROAD runs on ECO_THREADS threads, pinned to ECO_CPUS.
+ECO_ENV := FLOW_THREADS=$(ECO_THREADS) FLOW_ROOT=$(CURDIR) FLOW_RTL=$(abspath $(ROUND_RTL)) \
+  FLOW_OUT=$(abspath $(ECO_OUT)) FLOW_LIB_DIR=$(CURDIR)/$(LIB) FLOW_SDC="$(abspath $(ECO_SDC))" \
+  LEVEL=bgs_tile LANES=1 FLOW_ECO_CONE=$(abspath $(ECO_OUT))/round_cone.txt
 eco_run = $(ECO_ENV) $(1) > $(ECO_OUT)/$(2).log 2>&1 || (tail -n 40 $(ECO_OUT)/$(2).log; false)
 eco_openroad = $(call eco_run,$(1) taskset -c $(ECO_CPUS) openroad -no_init -exit $(2),$(3))
 
-.PHONY: eco-round-trial
+.PHONY: rtl-round eco-round check-eco check-eco-selftest check-normalize-equiv check-normalize-equiv-selftest
 
-eco-round-trial: $(ECO_OUT)/eco.rpt
+rtl-round: $(ROUND_RTL)/.patched
+
+eco-round: $(ECO_OUT)/eco.rpt $(ECO_OUT)/6_final.gds
 	cat $<
+
+# A hunk that needs fuzz or an offset fails too, since the patch is kept
+# against the base RTL exactly. The copy is patched aside and moved in
+# whole, so a failed patch leaves no copy behind.
+$(ROUND_RTL)/.patched: $(ROUND_PATCH) $(shell find $(RTL) -type f)
+	rm -rf $(ROUND_RTL) $(ROUND_RTL).new
+	mkdir -p $(dir $(ROUND_RTL))
+	cp -r $(RTL) $(ROUND_RTL).new
+	patch -p2 -d $(ROUND_RTL).new --batch --forward --fuzz=0 --no-backup-if-mismatch \
+	  -i $(abspath $(ROUND_PATCH)) > $(ROUND_RTL).log 2>&1 || (cat $(ROUND_RTL).log; false)
+	cat $(ROUND_RTL).log
+	! grep -q '^Hunk' $(ROUND_RTL).log
+	mv $(ROUND_RTL).new $(ROUND_RTL)
+	touch $@
 
 # input stamps
 $(ECO_OUT)/1_synth.hash: FORCE
-	@$(STAMP) $@ flow/synth.tcl flow/eco/round_synth.tcl $(ECO_COMMON) $(ECO_RTL) LANES=1
+	@$(STAMP) $@ flow/synth.tcl $(ECO_COMMON) $(ECO_RTL) LANES=1
 
 $(ECO_OUT)/cone.hash: $(ECO_OUT)/1_synth.hash FORCE
 	@$(STAMP) $@ $< flow/eco/round_cone.tcl $(ECO_OPENROAD_COMMON)
@@ -48,9 +73,11 @@ $(ECO_OUT)/timing_base.hash: FORCE
 $(ECO_OUT)/timing_round.hash: $(ECO_OUT)/6_final.hash FORCE
 	@$(STAMP) $@ $< flow/eco/timing.tcl $(ECO_OPENROAD_COMMON) $(ECO_SDC)
 
-# revision round, synthesized by the base script with the BGS_ROUND define
-$(ECO_OUT)/1_synth.v: $(ECO_OUT)/1_synth.hash $(LIB)/.unpacked
-	$(call eco_run,FLOW_SETTINGS_OVERRIDE=$(CURDIR)/flow/eco/round_synth.tcl yosys -c flow/synth.tcl,1_synth)
+# Revision round, synthesized by the base script from the patched copy. The
+# stamp holds the copy's content (base RTL and patch), so the copy is only
+# an order-only prerequisite.
+$(ECO_OUT)/1_synth.v: $(ECO_OUT)/1_synth.hash $(LIB)/.unpacked | $(ROUND_RTL)/.patched
+	$(call eco_run,taskset -c $(ECO_CPUS) yosys -c flow/synth.tcl,1_synth)
 	cat $(ECO_OUT)/1_synth.rpt
 
 $(ECO_OUT)/round_cone.txt: $(ECO_OUT)/cone.hash $(ECO_OUT)/1_synth.v
@@ -60,9 +87,16 @@ $(ECO_OUT)/round_cone.txt: $(ECO_OUT)/cone.hash $(ECO_OUT)/1_synth.v
 $(ECO_OUT)/6_final.odb: $(ECO_OUT)/6_final.hash $(ECO_OUT)/round_cone.txt
 	$(call eco_openroad,FLOW_ECO_START=$(abspath $(ECO_START)),flow/eco_round.tcl,6_final)
 
+$(ECO_OUT)/6_final.gds: $(ECO_OUT)/6_final.odb
+	$(call eco_run,$(PYTHON_EXE) flow/gds.py $(PLATFORM)/KLayout/asap7.lyt $(ECO_OUT)/6_final.def $@ bgs_tile \
+	  "$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach master,$(ECO_MACROS),$(PLATFORM)/lef/$(master).lef)" \
+	  "$(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" "fake",6_final_gds)
+
 # Timing of the start with its own SPEF, and of the result extracted as the
-# finish stage does it. A start without a SPEF is extracted into ECO_OUT.
-$(ECO_OUT)/timing_base.txt: $(ECO_OUT)/timing_base.hash
+# finish stage does it, into the result's SPEF. A start without a SPEF is
+# extracted into ECO_OUT.
+$(ECO_OUT)/timing_base.txt: $(ECO_OUT)/timing_base.hash $(LIB)/.unpacked
+	mkdir -p $(ECO_OUT)
 	$(call eco_openroad,FLOW_ECO_DB=$(abspath $(ECO_START)) FLOW_ECO_SPEF=$(ECO_START_SPEF) \
 	  FLOW_ECO_SPEF_OUT=$(abspath $(ECO_OUT))/start.spef FLOW_ECO_TIMING=$(abspath $@),flow/eco/timing.tcl,timing_base)
 
@@ -74,3 +108,54 @@ $(ECO_OUT)/timing_round.txt: $(ECO_OUT)/timing_round.hash $(ECO_OUT)/6_final.odb
 $(ECO_OUT)/eco.rpt: $(ECO_OUT)/timing_base.txt $(ECO_OUT)/timing_round.txt flow/eco/compare.py
 	$(PYTHON_EXE) flow/eco/compare.py $(ECO_OUT)/start.def $(ECO_OUT)/6_final.def \
 	  $(ECO_OUT)/eco_patch.rpt $(ECO_OUT)/timing_base.txt $(ECO_OUT)/timing_round.txt $@ > /dev/null
+
+# late change's limits on the result
+ECO_CHECKS := $(ECO_OUT)/checks
+eco_check = $(PYTHON_EXE) flow/eco/check_eco.py --macros "$(ECO_MACROS)" $(1) > $(ECO_CHECKS)/$(2).log 2>&1
+
+check-eco: $(ECO_OUT)/6_final.odb
+	mkdir -p $(ECO_CHECKS)
+	$(call eco_check,--except $(ECO_CHECKS)/frozen_except.toml $(ECO_OUT)/start.def $(ECO_OUT)/6_final.def,eco); \
+	  status=$$?; cat $(ECO_CHECKS)/eco.log; test $$status -eq 0 && grep -q '^PASS every limit' $(ECO_CHECKS)/eco.log
+
+# A cell moved by exactly 5 um must pass. A cell moved by 6 um, an added
+# flop, an added port and a clock sink moved to another clock net must each
+# fail.
+check-eco-selftest: $(ECO_OUT)/6_final.odb
+	mkdir -p $(ECO_CHECKS)
+	$(PYTHON_EXE) flow/selftest/eco_defects.py $(ECO_OUT)/start.def $(ECO_OUT)/6_final.def $(ECO_CHECKS)
+	$(call eco_check,$(ECO_OUT)/start.def $(ECO_CHECKS)/moved_5um.def,selftest_moved_5um) || true
+	grep '^PASS displacement' $(ECO_CHECKS)/selftest_moved_5um.log
+	! $(call eco_check,$(ECO_OUT)/start.def $(ECO_CHECKS)/moved_6um.def,selftest_moved_6um)
+	grep '^FAIL displacement' $(ECO_CHECKS)/selftest_moved_6um.log
+	! $(call eco_check,$(ECO_OUT)/start.def $(ECO_CHECKS)/added_flop.def,selftest_added_flop)
+	grep '^FAIL flops' $(ECO_CHECKS)/selftest_added_flop.log
+	! $(call eco_check,$(ECO_OUT)/start.def $(ECO_CHECKS)/added_port.def,selftest_added_port)
+	grep '^FAIL ports' $(ECO_CHECKS)/selftest_added_port.log
+	! $(call eco_check,$(ECO_OUT)/start.def $(ECO_CHECKS)/clock_sink.def,selftest_clock_sink)
+	grep '^FAIL clock_tree' $(ECO_CHECKS)/selftest_clock_sink.log
+	@echo "check-eco-selftest: 5 um passes and every bad copy fails"
+
+# The reference is the normalizer as it stood at netlist freeze, with the
+# round logic under a define. Without the define it must equal the base RTL,
+# and with it the patched copy. The self-test holds revision round against
+# the base RTL, which must fail.
+EQUIV_FROZEN := flow/eco/tile_normalize_frozen.sv
+EQUIV_INPUTS := flow/eco/normalize_equiv.tcl $(EQUIV_FROZEN) $(RTL)/tile/tile_normalize.sv $(RTL)/tile/tile_divider.sv \
+  $(RTL)/common/bgs_pkg.sv $(ROUND_RTL)/.patched
+normalize_equiv = FLOW_ROOT=$(CURDIR) EQUIV_FROZEN=$(EQUIV_FROZEN) EQUIV_FROZEN_DEFINES="$(1)" EQUIV_CURRENT=$(2) \
+  yosys -c flow/eco/normalize_equiv.tcl > build/checks/$(3).log 2>&1
+
+check-normalize-equiv: $(EQUIV_INPUTS)
+	mkdir -p build/checks
+	$(call normalize_equiv,,$(RTL)/tile/tile_normalize.sv,equiv_base) || (tail -n 30 build/checks/equiv_base.log; false)
+	grep -A2 'Found [0-9]* \$$equiv cells' build/checks/equiv_base.log
+	$(call normalize_equiv,-D BGS_ROUND,$(ROUND_RTL)/tile/tile_normalize.sv,equiv_round) \
+	  || (tail -n 30 build/checks/equiv_round.log; false)
+	grep -A2 'Found [0-9]* \$$equiv cells' build/checks/equiv_round.log
+
+check-normalize-equiv-selftest: $(EQUIV_INPUTS)
+	mkdir -p build/checks
+	! $(call normalize_equiv,-D BGS_ROUND,$(RTL)/tile/tile_normalize.sv,equiv_selftest)
+	grep 'Found a total of [0-9]* unproven' build/checks/equiv_selftest.log
+	@echo "check-normalize-equiv-selftest: revision round is told apart from the base"

@@ -1,11 +1,13 @@
 # Sign-off of every level from a clean checkout
 #
-#   make signoff          the flow to GDS, the views, the signoff command at
-#                         every level and our own checks
+#   make signoff          the flow to GDS, the views, the round tile, the
+#                         signoff command at every level and on the round
+#                         tile, and our own checks
 #   make check-channels LEVEL=...           global-route overflow per channel
 #   make check-channels-selftest LEVEL=...  the same on a planted marker
 
 LEVELS := bgs_tile bgs_splat_slice urchin_bgs
+SIGNOFF_CONFIGS := $(LEVELS) bgs_tile_round
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff signoff-flow signoff-run signoff-checks check-channels check-channels-selftest
@@ -31,9 +33,11 @@ check-channels-selftest:
 	grep '^FAIL channel' $(CHANNEL_DIR)/checks/channels_selftest.log
 	@echo "check-channels-selftest: the planted marker fails the check"
 
-# the flow to GDS, partitions first, with their views for the top
+# the flow to GDS, partitions first, with their views for the top, and the
+# round tile from the base tile
 signoff-flow:
 	$(MAKE) final views LEVEL=bgs_tile
+	$(MAKE) eco-round
 	$(MAKE) final views LEVEL=bgs_splat_slice
 	$(MAKE) top-final
 
@@ -41,9 +45,9 @@ signoff-flow:
 # leave the rest of the run going, and the summary below reports them.
 signoff-run: signoff-flow
 	mkdir -p build/signoff
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > build/signoff/$$level.log 2>&1; \
-	  tail -n 1 build/signoff/$$level.log; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) > build/signoff/$$config.log 2>&1; \
+	  tail -n 1 build/signoff/$$config.log; \
 	done
 
 signoff-checks: signoff-flow
@@ -59,8 +63,10 @@ signoff-checks: signoff-flow
 	$(MAKE) check-floorplan LEVEL=bgs_splat_slice || status=1; \
 	$(MAKE) check-floorplan-top DB=$(TOP_OUT)/6_final.odb || status=1; \
 	$(MAKE) flat-timing || status=1; \
+	$(MAKE) check-eco || status=1; \
+	$(MAKE) check-normalize-equiv || status=1; \
 	test $$status -eq 0
 
 signoff: signoff-run signoff-checks
-	@for level in $(LEVELS); do tail -n 1 build/signoff/$$level.log; done
-	@! grep -l '^SIGNOFF \(FAIL\|ERROR\)' $(foreach level,$(LEVELS),build/signoff/$(level).log)
+	@for config in $(SIGNOFF_CONFIGS); do tail -n 1 build/signoff/$$config.log; done
+	@! grep -l '^SIGNOFF \(FAIL\|ERROR\)' $(foreach config,$(SIGNOFF_CONFIGS),build/signoff/$(config).log)

@@ -174,3 +174,14 @@ aside.
      - 1,043
      - 7,414
      - 06_second_pass.rst
+   * - tile revision round, ECO on the second-pass tile, signoff
+     - bgs_tile_round, LANES 1
+     - eco
+     - -0.088
+     - -0.524
+     - +0.013 / +0.004
+     - not run
+     - 3 router markers (the base tile's)
+     - 4,513
+     - 30,705
+     - 08_eco_round_stage.rst

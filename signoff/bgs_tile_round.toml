@@ -1,5 +1,5 @@
 include = "signoff/bgs_tile.limits.toml"
-design = "designs/bgs_tile.json"
+design = "designs/bgs_tile_round.json"
 name = "bgs_tile-round"
 
 # the round layout and the base layout that it was patched from
@@ -17,17 +17,53 @@ gds = "$out/6_final.gds"
 [frozen]
 start = "$start"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-# the base cells that the ECO removed, by their synthesized names
+# The base cells that the ECO removes, as make check-eco writes them from
+# the ECO run into build/bgs_tile_round/checks/frozen_except.toml, grouped
+# by their part in the base target logic.
 except = [
-  "_22340_", "_22341_", "_22342_", "_22343_", "_22344_", "_22345_",
-  "_22346_", "_22347_", "_22348_", "_22350_", "_22351_", "_22352_",
-  "_22353_", "_22354_", "_22355_", "_22356_", "_22357_", "_22358_",
-  "_38527_", "_38528_", "_38529_", "_38530_", "_38531_", "_38532_",
-  "_38533_", "_38534_", "_38536_", "_38538_", "_38539_", "_38540_",
-  "_38541_", "_38542_", "_38543_", "_38544_", "_38545_", "_38546_",
-  "_38547_", "_38548_"
+  # QN of a Q2 bit inverted for the word
+  "_22340_",  # INVx1_ASAP7_75t_L
+  "_22341_",  # INVx1_ASAP7_75t_L
+  "_22342_",  # INVx1_ASAP7_75t_L
+  "_22343_",  # INVx1_ASAP7_75t_L
+  "_22344_",  # INVx1_ASAP7_75t_L
+  "_22345_",  # INVx1_ASAP7_75t_L
+  "_22346_",  # INVx1_ASAP7_75t_L
+  "_22347_",  # INVx1_ASAP7_75t_L
+  "_22348_",  # INVx1_ASAP7_75t_L
+  "_22350_",  # INVx1_ASAP7_75t_L
+  "_22351_",  # INVx1_ASAP7_75t_L
+  "_22352_",  # INVx1_ASAP7_75t_L
+  "_22353_",  # INVx1_ASAP7_75t_L
+  "_22354_",  # INVx1_ASAP7_75t_L
+  "_22355_",  # INVx1_ASAP7_75t_L
+  "_22356_",  # INVx1_ASAP7_75t_L
+  "_22357_",  # INVx1_ASAP7_75t_L
+  "_22358_",  # INVx1_ASAP7_75t_L
+  # word bits 0 to 8 of each channel, Q2 and not weightless
+  "_38527_",  # AND2x2_ASAP7_75t_L
+  "_38528_",  # AND2x2_ASAP7_75t_L
+  "_38529_",  # AND2x2_ASAP7_75t_L
+  "_38530_",  # AND2x2_ASAP7_75t_L
+  "_38531_",  # AND2x2_ASAP7_75t_L
+  "_38532_",  # AND2x2_ASAP7_75t_L
+  "_38533_",  # AND2x2_ASAP7_75t_L
+  "_38534_",  # AND2x2_ASAP7_75t_L
+  "_38536_",  # AND2x2_ASAP7_75t_L
+  "_38539_",  # AND2x2_ASAP7_75t_L
+  "_38540_",  # AND2x2_ASAP7_75t_L
+  "_38541_",  # AND2x2_ASAP7_75t_L
+  "_38542_",  # AND2x2_ASAP7_75t_L
+  "_38543_",  # AND2x2_ASAP7_75t_L
+  "_38544_",  # AND2x2_ASAP7_75t_L
+  "_38545_",  # AND2x2_ASAP7_75t_L
+  "_38546_",  # AND2x2_ASAP7_75t_L
+  "_38547_",  # AND2x2_ASAP7_75t_L
+  # word bit 9 of each channel, Q2 bit 10 or weightless
+  "_38538_",  # NAND2x1_ASAP7_75t_L
+  "_38548_",  # NAND2x1_ASAP7_75t_L
 ]
-reason = "the base normalizer's target logic, which the round cone replaces and which is left without loads"
+reason = "the base normalizer's truncating target logic, which the round cone replaces and which is left without loads"
 
 # partition port budgets as for the base tile
 [[timing.port]]

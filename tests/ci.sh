@@ -27,12 +27,50 @@ step() {
 
 # signoff prints a verdict on its last line; --only and --early give
 # PARTIAL at best
-signoff_check() {
-  local config=$1 out=$2
-  shift 2
-  signoff run "$config" -j "$cores" --out "$out" "$@" | tee "$out.log"
+signoff_check_cores() {
+  local jobs=$1 config=$2 out=$3
+  shift 3
+  signoff run "$config" -j "$jobs" --out "$out" "$@" | tee "$out.log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] && tail -n 1 "$out.log" | grep -q '^SIGNOFF \(PARTIAL\|PASS\|OPEN\)'
+}
+
+signoff_check() {
+  signoff_check_cores "$cores" "$@"
+}
+
+# A step in the background: its output and status go to build/ci, and
+# collect reports them in the order started. The levels' function checks
+# run side by side, which keeps CI near 20 minutes.
+started=()
+background() {
+  local name=$1
+  shift
+  started+=("$name")
+  (
+    start=$SECONDS
+    "$@" > "build/ci/$name.out" 2>&1
+    echo "$? $((SECONDS - start))" > "build/ci/$name.status"
+  ) &
+}
+
+collect() {
+  wait
+  local name status seconds
+  for name in "${started[@]}"; do
+    echo "=== $name"
+    cat "build/ci/$name.out"
+    read -r status seconds < "build/ci/$name.status" || status=1
+    if [ "$status" -eq 0 ]; then
+      passed=$((passed + 1))
+      echo "--- $name passed ($seconds s)"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "--- $name FAILED ($seconds s)"
+    fi
+  done
+  started=()
 }
 
 mkdir -p build/ci
@@ -44,17 +82,27 @@ step cases-current python3 model/gen_cases.py --check
 # splat accumulator against its reference sums
 step splat-test make splat-test SPLAT_JOBS="$cores"
 
-# function at every level
+# function at every level, side by side, before any flow output exists
+share=$(( cores / 3 > 0 ? cores / 3 : 1 ))
 for level in urchin_bgs bgs_tile bgs_splat_slice; do
-  step "signoff-$level" signoff_check "signoff/$level.toml" "build/ci/$level" --only "${CI_ONLY:-lock,design,bench,coverage,mutants}"
+  background "signoff-$level" signoff_check_cores "$share" "signoff/$level.toml" "build/ci/$level" \
+    --only "${CI_ONLY:-lock,design,bench,coverage,mutants}"
 done
+collect
+
+# the tile through global placement, with its floorplan check and self-test
+step tile-flow make ci-flow
+
+# revision round: the patch applies to the base RTL, both normalizers equal
+# their frozen form, and the bench passes on the patched copy
+step rtl-round make rtl-round
+step normalize-equiv make check-normalize-equiv
+step normalize-equiv-selftest make check-normalize-equiv-selftest
+step signoff-bgs_tile_round signoff_check signoff/bgs_tile_round.toml build/ci/bgs_tile_round --only design,bench
 
 # retimed RTL against its previous version
 step rtl-equivalence make rtl-equivalence EQUIVALENCE_OUT=build/ci/equivalence
 step rtl-equivalence-selftest make rtl-equivalence-selftest EQUIVALENCE_OUT=build/ci/equivalence
-
-# the tile through global placement, with its floorplan check and self-test
-step tile-flow make ci-flow
 
 # constraints and taps before routing
 step early-bgs_tile signoff_check signoff/bgs_tile.toml build/ci/early_bgs_tile --early build/bgs_tile/4_1_global.odb
