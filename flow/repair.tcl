@@ -30,8 +30,11 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Incremental routing stopped on congestion (GRT-0232) in the unit after
+# 188 hold buffers, so it may finish with some overflow, which the
+# detailed router then has to clear.
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 # Setup repair left slew misses behind in the tile (22 pins up to 0.37 ns).
@@ -62,7 +65,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that repair never touched, next to new cells. That cell's nets then lose
