@@ -48,6 +48,13 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
+# The unit alone: its update bus for cells of more than 2,048 pixels, whose
+# frames are too long for the top-level bench
+[[extra_bench]]
+top = "bgs_splat_slice_tb"
+files = ["tests/unit/bgs_splat_slice_tb.sv"]
+plusargs = ["+test=small +seed=1", "+test=large +seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

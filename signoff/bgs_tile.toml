@@ -48,6 +48,14 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.sv"]
 
+# The tile alone, at its own ports: commands with their payload but no
+# valid, a core reset in mid-iteration and the edge columns, which the
+# top-level bench cannot drive. One run per position in the row.
+[[extra_bench]]
+top = "bgs_tile_tb"
+files = ["tests/tile/bgs_tile_tb.sv"]
+plusargs = ["+tile=0 +seed=1", "+tile=1 +seed=2", "+tile=2 +seed=3", "+tile=3 +seed=4"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
