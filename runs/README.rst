@@ -185,3 +185,14 @@ aside.
      - 4,513
      - 30,705
      - 08_eco_round_stage.rst
+   * - tile closure pass, write-back, one-hot select, balanced tree, signoff
+     - bgs_tile, LANES 1
+     - final
+     - +0.006
+     - 0.000
+     - +0.025 / +0.006
+     - none in the four channels
+     - 0 router markers, DRC clean
+     - 4,665
+     - 30,989
+     - 07_closure_pass.rst

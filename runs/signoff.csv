@@ -27,18 +27,18 @@ bgs_tile-base,bench_slice_latency_cycles,11
 bgs_tile-base,bench_slice_pixels,3072
 bgs_tile-base,bench_splat_cycles,3072
 bgs_tile-base,bench_splat_pixels,3072
-bgs_tile-base,cell_area_um2,4508.49
+bgs_tile-base,cell_area_um2,4664.91
 bgs_tile-base,core_area_um2,16796.2
 bgs_tile-base,die_area_um2,17360.7
 bgs_tile-base,excepted_endpoints,0
 bgs_tile-base,exceptions,2
-bgs_tile-base,hold_slack_ns,0.003073
+bgs_tile-base,hold_slack_ns,0.006084
 bgs_tile-base,period_ns,1
-bgs_tile-base,power_mw,43.6729
-bgs_tile-base,setup_slack_ns,-0.087791
-bgs_tile-base,synth_cells,25806
-bgs_tile-base,timed_endpoints,23058
-bgs_tile-base,wire_length_um,242983
+bgs_tile-base,power_mw,43.8667
+bgs_tile-base,setup_slack_ns,0.005585
+bgs_tile-base,synth_cells,25929
+bgs_tile-base,timed_endpoints,23438
+bgs_tile-base,wire_length_um,260022
 urchin_bgs-base,bench_grid_rows,24
 urchin_bgs-base,bench_iteration_cycles,1619
 urchin_bgs-base,bench_refill_cycles,78
