@@ -213,13 +213,29 @@ Unit
 
 The unit was built again from synthesis as well (four threads). Its clock
 tree stage balanced the tree with 45 delay cells and moved the output stage
-gate a level up (setup +11 ps, hold met, 2,425 hold buffers); its port
-registers came within 13 ps of the mean (table above). Its routed repair
-added 188 hold buffers, after which the incremental global route stopped
-on congestion (GRT-0232) until it was allowed to finish with overflow, and
-the detailed router was still clearing the last few markers (6 after 27
-passes) when these records were written. The unit's final database, views
-and sign-off are therefore not part of this record.
+gate a level up (setup +11 ps, hold met, 2,425 hold buffers against 1,393
+in the first pass), and its port registers came within 13 ps of the mean
+(table above). Routed, it read -25 ps of setup. Its routed repair then
+added 188 hold buffers, the incremental global route stopped on congestion
+(GRT-0232) until it was allowed to finish with overflow, and 1,484 nets
+were routed again, with 6 router markers left after 30 passes. The final
+database misses setup by 262 ps (TNS -3.1 ns), on input ports::
+
+    rfl_data[34] (in)        34 fF, 282 ps slew   1040 ps
+    hold3544, hold1694, hold1695 (BUFx2, 11 to 23 fF each)
+    u_refill.word[1][6] D                          1432 ps   slack -0.262 ns
+
+The cause is the balance itself. The port registers used to be clocked
+50 ps before the mean, which gave the input ports their hold; at the mean,
+an input with 0 ps of minimum delay needs hold buffers on every bit. That
+may account for much of the extra thousand hold buffers of the clock tree
+stage (they were not counted by path), and in the routed repair such
+buffers were placed and routed around the congested interpolator channel. So the unit's final database is not taken: no
+sign-off was run on it, and its figures on record stay the first pass's.
+The partitions' port budgets take 0 ps of minimum input delay although
+every partition input is driven by a register of the top or of another
+partition; a minimum from that register's clock-to-output, or hold buffers
+kept at the tree stage and off the routed repair, is the next step.
 
 Not run or not done
 -------------------

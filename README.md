@@ -20,9 +20,10 @@ pins on the east and west edges.
 
 **Not signed off.** This is the closure pass (`runs/07_closure_pass.rst`).
 The tile was rebuilt from synthesis to GDS on the RTL and scripts of this
-commit and judged again by a full `signoff run --record`. The unit's
-rebuild had not finished its routed repair at this landing, so its figures
-are still the first pass's. The top was not rebuilt in this pass, so its
+commit and judged again by a full `signoff run --record`. The unit was
+rebuilt too, but its routed repair placed 188 hold buffers on input paths
+around a congested channel and its final database misses setup by 262 ps,
+so it was not taken and its figures are still the first pass's. The top was not rebuilt in this pass, so its
 figures are those of the second pass (`runs/06_second_pass.rst`, commit
 `480c9be`), made on the partitions' earlier views. Every miss stands in
 `signoff/pending` with its figure.
@@ -44,8 +45,9 @@ the last select of its pixel counter. The round logic moved out of the
 frozen RTL into `eco/round.patch`.
 
 Open: the tile's 6 slew pins (the routed repair reads the parasitics from
-before its own rerouting); the unit's rebuild, sign-off and its first-pass
-misses; the top, to be built again on the new partition views (its east
+before its own rerouting); the unit, whose balanced tree clocks its port
+registers at the mean so that every input needs hold buffers (its
+first-pass misses stand); the top, to be built again on the new partition views (its east
 edge change and the flow changes of this pass have not been through
 layout at the top); revision round on the new base tile (`make eco-round`
 ran only on the second-pass tile, `runs/08_eco_round_stage.rst`); the
