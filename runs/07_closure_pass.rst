@@ -94,8 +94,10 @@ sign-off's timing audit):
      - 322 to 358 ps
      - 30 ps
 
-The balance raises the tile's mean latency by 70 ps, and the top's tree
-allows for that through the tile's latency view.
+The clock tree stage reads the latency higher than the extraction does
+(the tile's final mean is 277 ps at SS, against 258 ps in the second
+pass); the top's tree allows for the change through the tile's latency
+view.
 
 Clock wire estimate and hold buffers at the top
 -----------------------------------------------
