@@ -7,7 +7,10 @@
 #   make check-channels-selftest LEVEL=...  the same on a planted marker
 
 LEVELS := bgs_tile bgs_splat_slice urchin_bgs
-SIGNOFF_CONFIGS := $(LEVELS) bgs_tile_round
+# runs in order, partitions before the top that reads their records; a
+# suffix after the colon is the configuration's rev
+SIGNOFF_RUNS := bgs_tile bgs_splat_slice bgs_tile_round urchin_bgs urchin_bgs:round
+SIGNOFF_LOGS := bgs_tile bgs_splat_slice bgs_tile_round urchin_bgs urchin_bgs_round
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff signoff-flow signoff-run signoff-checks check-channels check-channels-selftest
@@ -33,21 +36,25 @@ check-channels-selftest:
 	grep '^FAIL channel' $(CHANNEL_DIR)/checks/channels_selftest.log
 	@echo "check-channels-selftest: the planted marker fails the check"
 
-# the flow to GDS, partitions first, with their views for the top, and the
-# round tile from the base tile
+# the flow to GDS, partitions first, with their views for the top, the
+# round tile from the base tile, and the hand-off views of both revisions,
+# which the top's sign-off reads
 signoff-flow:
 	$(MAKE) final views LEVEL=bgs_tile
 	$(MAKE) eco-round
 	$(MAKE) final views LEVEL=bgs_splat_slice
 	$(MAKE) top-final
+	$(MAKE) handoff
 
 # The command's verdict is recorded for each level and mode. OPEN and FAIL
 # leave the rest of the run going, and the summary below reports them.
 signoff-run: signoff-flow
 	mkdir -p build/signoff
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) > build/signoff/$$config.log 2>&1; \
-	  tail -n 1 build/signoff/$$config.log; \
+	for run in $(SIGNOFF_RUNS); do \
+	  config=$${run%%:*}; rev=$${run#$$config}; rev=$${rev#:}; \
+	  log=build/signoff/$$config$${rev:+_$$rev}.log; \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $${rev:+-D rev=$$rev} > $$log 2>&1; \
+	  tail -n 1 $$log; \
 	done
 
 signoff-checks: signoff-flow
@@ -68,5 +75,5 @@ signoff-checks: signoff-flow
 	test $$status -eq 0
 
 signoff: signoff-run signoff-checks
-	@for config in $(SIGNOFF_CONFIGS); do tail -n 1 build/signoff/$$config.log; done
-	@! grep -l '^SIGNOFF \(FAIL\|ERROR\)' $(foreach config,$(SIGNOFF_CONFIGS),build/signoff/$(config).log)
+	@for log in $(SIGNOFF_LOGS); do tail -n 1 build/signoff/$$log.log; done
+	@! grep -l '^SIGNOFF \(FAIL\|ERROR\)' $(foreach log,$(SIGNOFF_LOGS),build/signoff/$(log).log)

@@ -107,7 +107,7 @@ $(TOP_OUT)/5_3_route.hash: $(TOP_OUT)/5_2_grt.hash FORCE
 	@$(STAMP) $@ $< flow/route.tcl $(TOP_BACKEND) $(TOP_OPENROAD_COMMON)
 
 $(TOP_OUT)/5_4_repair.hash: $(TOP_OUT)/5_3_route.hash FORCE
-	@$(STAMP) $@ $< flow/repair.tcl flow/extract.tcl $(TOP_BACKEND) $(TOP_OPENROAD_COMMON) $(TOP_SDC)
+	@$(STAMP) $@ $< flow/top_repair.tcl flow/reroute.tcl flow/extract.tcl $(TOP_BACKEND) $(TOP_OPENROAD_COMMON) $(TOP_SDC)
 
 $(TOP_OUT)/5_5_fix.hash: $(TOP_OUT)/5_4_repair.hash FORCE
 	@$(STAMP) $@ $< flow/fix.tcl flow/reroute.tcl flow/extract.tcl $(TOP_BACKEND) $(TOP_OPENROAD_COMMON) $(TOP_SDC)
@@ -147,8 +147,9 @@ $(TOP_OUT)/5_3_route.odb: $(TOP_OUT)/5_3_route.hash $(TOP_OUT)/5_2_grt.odb
 $(TOP_OUT)/5_3_route.spef: $(TOP_OUT)/5_3_route.odb
 	$(call top_run,FLOW_DB=$(TOP_OUT)/5_3_route.odb FLOW_SPEF=$@ openroad -no_init -exit flow/extract.tcl,5_3_extract)
 
+# The top's routed repair moves only new and resized cells (top_repair.tcl).
 $(TOP_OUT)/5_4_repair.odb: $(TOP_OUT)/5_4_repair.hash $(TOP_OUT)/5_3_route.odb $(TOP_OUT)/5_3_route.spef
-	$(call top_openroad,repair,5_4_repair)
+	$(call top_openroad,top_repair,5_4_repair)
 
 $(TOP_OUT)/5_4_repair.spef: $(TOP_OUT)/5_4_repair.odb
 	$(call top_run,FLOW_DB=$(TOP_OUT)/5_4_repair.odb FLOW_SPEF=$@ openroad -no_init -exit flow/extract.tcl,5_4_extract)

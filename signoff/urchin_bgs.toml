@@ -1,15 +1,20 @@
 include = ["signoff/urchin_bgs.limits.toml", "signoff/urchin_bgs_bumps.toml"]
-design = "designs/urchin_bgs.json"
+design = "designs/urchin_bgs_$rev.json"
 name = "urchin_bgs-$rev"
 patience = 4
 
+# Revision base, or round with -D rev=round: the top and the unit are the
+# base's in both, and round takes the round tile's views, GDS, RTL (the
+# patched copy in build/rtl_round) and sign-off run. The GDS of each
+# revision is the top's layout with that revision's partitions merged in,
+# as make handoff writes it.
 [vars]
 rev = "base"
 
 [files]
 synth = "build/urchin_bgs/1_synth.v"
 odb = "build/urchin_bgs/6_final.odb"
-gds = "build/urchin_bgs/6_final.gds"
+gds = "build/handoff/$rev/urchin_bgs/urchin_bgs.gds"
 
 # the project's own budgets beside the specification's: scan ports get half
 # the shift period, irq the bus budget (a fabric output on the north edge),
@@ -44,15 +49,17 @@ sdc = ["constraints/urchin_bgs.sdc", "constraints/urchin_bgs_scan.sdc"]
 
 [[macro]]
 name = "bgs_tile"
-lef = "build/bgs_tile/views/bgs_tile.lef"
-gds = "build/bgs_tile/6_final.gds"
-lib = { slow = "build/bgs_tile/views/bgs_tile_SS.lib", typical = "build/bgs_tile/views/bgs_tile_TT.lib", fast = "build/bgs_tile/views/bgs_tile_FF.lib" }
+lef = "build/handoff/$rev/bgs_tile/bgs_tile.lef"
+gds = "build/handoff/$rev/bgs_tile/bgs_tile.gds"
+lib = { slow = "build/handoff/$rev/bgs_tile/bgs_tile_SS.lib", typical = "build/handoff/$rev/bgs_tile/bgs_tile_TT.lib", fast = "build/handoff/$rev/bgs_tile/bgs_tile_FF.lib" }
+report = "build/signoff/bgs_tile-$rev/report.json"
 
 [[macro]]
 name = "bgs_splat_slice"
-lef = "build/bgs_splat_slice/views/bgs_splat_slice.lef"
-gds = "build/bgs_splat_slice/6_final.gds"
-lib = { slow = "build/bgs_splat_slice/views/bgs_splat_slice_SS.lib", typical = "build/bgs_splat_slice/views/bgs_splat_slice_TT.lib", fast = "build/bgs_splat_slice/views/bgs_splat_slice_FF.lib" }
+lef = "build/handoff/base/bgs_splat_slice/bgs_splat_slice.lef"
+gds = "build/handoff/base/bgs_splat_slice/bgs_splat_slice.gds"
+lib = { slow = "build/handoff/base/bgs_splat_slice/bgs_splat_slice_SS.lib", typical = "build/handoff/base/bgs_splat_slice/bgs_splat_slice_TT.lib", fast = "build/handoff/base/bgs_splat_slice/bgs_splat_slice_FF.lib" }
+report = "build/signoff/bgs_splat_slice-base/report.json"
 
 [[macro]]
 name = "fakeram_256x64"

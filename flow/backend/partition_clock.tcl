@@ -165,6 +165,48 @@ namespace eval partition_clock {
 
 }
 
+# The top's other clocks (fabric_clk) reach only its own registers, and
+# nothing balanced their trees: in the diagnostic run, routed, at the slow
+# corner, fabric_clk's free leaves clocked the register bank's port
+# registers 47 ps before the clock's mean, and its gated groups 33 ps
+# after it, against sign-off's 50 ps port skew; almost every fabric_clk
+# register is on a port path. Each gets the same balance as core_clk's own
+# tree, on its own arrivals.
+proc balance_other_clock_trees {} {
+  set block [ord::get_db_block]
+  set cells 0
+  foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    if {$name eq "core_clk"} {
+      continue
+    }
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm eq "NULL"} {
+        continue
+      }
+      set root [$bterm getNet]
+      for {set round 0} {$round < $::clock_balance_rounds} {incr round} {
+        clock_balance::update
+        set arrivals [dict create]
+        foreach pin [sta::all_registers -clock_pins] {
+          set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+          if {[dict exists $times $name ss]} {
+            dict set arrivals [sta::get_full_name $pin] [expr {[dict get $times $name ss] * 1e12}]
+          }
+        }
+        set added [clock_balance::balance $root $arrivals $::clock_balance_step $::clock_balance_cell]
+        puts "clock balance: $name round $round, $added delay cells or moves"
+        incr cells $added
+        if {$added == 0} {
+          break
+        }
+      }
+    }
+  }
+  return $cells
+}
+
 # entries: {pin net levels} of each detached partition clock pin
 proc balance_partition_clocks {entries} {
   file delete $::out/5_1_cts_balance.rpt
@@ -183,6 +225,7 @@ proc balance_partition_clocks {entries} {
   set_propagated_clock [all_clocks]
   set top_tree_cells [balance_clock_tree $port_net $::clock_balance_step $::clock_balance_cell \
     $::clock_balance_rounds]
+  incr top_tree_cells [balance_other_clock_trees]
 
   # The top's own tree, as the builder left it, hangs on a buffer at the
   # port, in front of which its delay goes.
@@ -318,7 +361,195 @@ proc balance_partition_clocks {entries} {
   set target [partition_clock::target $arrivals $counts]
 
   set ::partition_clock_summary [list $branches $target $round $top_tree_cells]
+  balance_port_registers
   partition_clock_report "after balancing"
+}
+
+# Port registers. Sign-off holds every register on a port path within
+# 50 ps of its clock's mean register arrival (each arrival midway between
+# early and late) at every corner. The balances above work on branch means,
+# so a single late or early leaf can stay off. In the diagnostic run,
+# routed and extracted, at the slow corner, core_clk's port registers lay
+# from 26 ps before its mean to 27 ps after it, and fabric_clk's (before
+# its own balance) from 47 ps before to 33 ps after. So the top's port
+# registers are checked as one group per clock, on the placement estimates
+# here: one over port_register_limit ps late moves one level up the tree
+# (onto the net in front of its leaf buffer, never onto a clock gate's
+# output), and a leaf's early ones get delay cells of their own in front of
+# them, one for each step of their mean deficit. The limit leaves 20 ps for
+# the difference between these estimates and the routed tree (8 ps on the
+# diagnostic run's worst port register).
+set port_register_limit 30.0
+set port_register_rounds 3
+
+namespace eval port_registers {
+  # clock pins of the registers on port paths: endpoints of paths from
+  # the inputs, start points of paths to the outputs; clock ports aside
+  proc pins {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+      }
+    }
+    set inputs {}
+    foreach port [all_inputs] {
+      if {[get_full_name $port] ni $clock_ports} {
+        lappend inputs $port
+      }
+    }
+    set cells [dict create]
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set pin [get_property $path endpoint]
+      if {![get_property $pin is_port]} {
+        dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 100000] {
+      set pin [get_property $path startpoint]
+      if {![get_property $pin is_port]} {
+        dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+    # registers only: a clock gate's enable is a port path too, but the
+    # gate is no sink of the check, and a delay in front of it moves its
+    # whole group; the partitions count by their own checks
+    set found {}
+    set partitions [::clock_arrival::macros]
+    foreach pin [sta::all_registers -clock_pins] {
+      if {[[[$pin instance] cell] name] in $partitions} {
+        continue
+      }
+      if {[dict exists $cells [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend found $pin
+      }
+    }
+    return $found
+  }
+
+  # {clock arrival} of a clock pin at the slow corner, ps
+  proc arrival {pin} {
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict for {clock corners} $found {
+      if {[dict exists $corners ss]} {
+        return [list $clock [expr {[dict get $corners ss] * 1e12}]]
+      }
+    }
+    return {}
+  }
+
+  proc iterm {pin} {
+    return [sta::sta_to_db_pin $pin]
+  }
+
+  # Registers off the mean by more than the limit, by leaf net: a list of
+  # {net deviation iterms}; deviation is the leaf's mean, in ps.
+  proc outliers {pins limit} {
+    set means [dict create]
+    set groups [dict create]
+    foreach pin $pins {
+      set found [arrival $pin]
+      if {[llength $found] == 0} {
+        continue
+      }
+      lassign $found clock time
+      if {![dict exists $means $clock]} {
+        dict set means $clock [mean_clock_arrival $clock ss]
+      }
+      set deviation [expr {$time - [dict get $means $clock]}]
+      if {abs($deviation) <= $limit} {
+        continue
+      }
+      set iterm [iterm $pin]
+      set net [$iterm getNet]
+      set side [expr {$deviation > 0 ? "late" : "early"}]
+      dict lappend groups [list [$net getName] $side] [list $iterm $deviation]
+    }
+    set found {}
+    dict for {key members} $groups {
+      lassign $key net_name side
+      set sum 0.0
+      set iterms {}
+      foreach member $members {
+        lassign $member iterm deviation
+        set sum [expr {$sum + $deviation}]
+        lappend iterms $iterm
+      }
+      lappend found [list [[ord::get_db_block] findNet $net_name] [expr {$sum / [llength $members]}] $iterms]
+    }
+    return $found
+  }
+}
+
+proc balance_port_registers {} {
+  set pins [port_registers::pins]
+  # a leaf net is changed once: a group moved up or delayed counts in its
+  # clock's mean, which moves with it
+  set done [dict create]
+  set moved 0
+  set delayed 0
+  for {set round 0} {$round < $::port_register_rounds} {incr round} {
+    clock_balance::update
+    set changed 0
+    foreach group [port_registers::outliers $pins $::port_register_limit] {
+      lassign $group net deviation iterms
+      if {[dict exists $done [$net getName]]} {
+        continue
+      }
+      dict set done [$net getName] 1
+      if {$deviation > 0} {
+        # up one level, onto a net that a buffer drives: a clock gate's own
+        # output net takes no more loads
+        set parent [clock_balance::parent_net $net]
+        if {$parent eq "NULL" || [clock_balance::parent_net $parent] eq "NULL"} {
+          puts [format "port registers: %d on %s %.1f ps late, next to a gate or the root; left" \
+            [llength $iterms] [$net getName] $deviation]
+          continue
+        }
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $parent
+        }
+        incr moved [llength $iterms]
+        puts [format "port registers: %d on %s %.1f ps late, onto %s" [llength $iterms] [$net getName] \
+          $deviation [$parent getName]]
+      } else {
+        set cells [expr {max(1, int(round(-$deviation / $::clock_balance_step)))}]
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        set x 0.0
+        set y 0.0
+        foreach iterm $iterms {
+          lassign [[$iterm getInst] getLocation] ix iy
+          set x [expr {$x + double($ix) / $dbu / [llength $iterms]}]
+          set y [expr {$y + double($iy) / $dbu / [llength $iterms]}]
+        }
+        lassign [clock_balance::buffer $::clock_balance_cell $x $y $net port_clock_delay] leaf leaf_net
+        dict set done [$leaf_net getName] 1
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $leaf_net
+        }
+        for {set k 1} {$k < $cells} {incr k} {
+          clock_balance::delay_before $leaf $::clock_balance_cell port_clock_delay
+        }
+        incr delayed $cells
+        puts [format "port registers: %d on %s %.1f ps early, behind %d delay cells" [llength $iterms] \
+          [$net getName] $deviation $cells]
+      }
+      set changed 1
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  clock_balance::update
+  set left [port_registers::outliers $pins $::port_register_limit]
+  puts [format "port registers: %d clock pins, %d moved up, %d delay cells, %d leaf groups still over %.0f ps" \
+    [llength $pins] $moved $delayed [llength $left] $::port_register_limit]
+  set ::port_register_summary [list [llength $pins] $moved $delayed [llength $left]]
 }
 
 # the balance as it stands, appended to the stage's balance report
@@ -343,6 +574,8 @@ proc partition_clock_report {when} {
   puts $report "delay cells        $delays ($::partition_clock_delay_cell) on the partition branches, $top_tree_cells in the top's own tree"
   puts $report [format "target             %.1f (the latest branch without delay)" $target]
   puts $report "rounds             $round"
+  lassign $::port_register_summary pins moved delayed left
+  puts $report "port registers     $pins clock pins, $moved moved up, $delayed delay cells, $left leaf groups over $::port_register_limit ps"
   puts $report ""
   close $report
   puts [exec cat $::out/5_1_cts_balance.rpt]
