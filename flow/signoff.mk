@@ -1,8 +1,10 @@
 # Sign-off of every level from a clean checkout
 #
 #   make signoff          the flow to GDS, the views, the round tile, the
-#                         signoff command at every level and on the round
-#                         tile, and our own checks
+#                         hand-off views, the signoff command at every
+#                         level of both revisions, and our own checks (the
+#                         top's scan shift, reset X and flat timing on the
+#                         round hierarchy too)
 #   make check-channels LEVEL=...           global-route overflow per channel
 #   make check-channels-selftest LEVEL=...  the same on a planted marker
 
@@ -70,6 +72,11 @@ signoff-checks: signoff-flow
 	$(MAKE) check-floorplan LEVEL=bgs_splat_slice || status=1; \
 	$(MAKE) check-floorplan-top DB=$(TOP_OUT)/6_final.odb || status=1; \
 	$(MAKE) flat-timing || status=1; \
+	$(MAKE) scan-check LEVEL=urchin_bgs SCAN_DIR=$(TOP_OUT)/scan_round \
+	  SCAN_PARTITION_NETLISTS="build/bgs_tile_round/6_final.v build/bgs_splat_slice/6_final.v" || status=1; \
+	$(MAKE) reset-x-check LEVEL=urchin_bgs NETLIST=$(TOP_OUT)/6_final.v \
+	  TILE_NETLIST=build/bgs_tile_round/6_final.v RESET_X_NAME=6_final_round || status=1; \
+	$(MAKE) flat-timing FLAT_TILE_DIR=build/bgs_tile_round FLAT_OUT=$(TOP_OUT)/flat_round || status=1; \
 	$(MAKE) check-eco || status=1; \
 	$(MAKE) check-normalize-equiv || status=1; \
 	test $$status -eq 0

@@ -23,8 +23,11 @@ RESET_X_BAD_urchin_bgs := --hold splat_ready --undriven hresp
 
 .PHONY: reset-x-check reset-x-check-selftest
 
+# the run's folder under reset_x/, by default the netlist's name
+RESET_X_NAME ?= $(basename $(notdir $(NETLIST)))
+
 reset-x-check: $(LIB)/.unpacked
-	$(RESET_X) --out $(RESET_X_LEVEL_DIR)/reset_x/$(basename $(notdir $(NETLIST)))
+	$(RESET_X) --out $(RESET_X_LEVEL_DIR)/reset_x/$(RESET_X_NAME)
 
 reset-x-check-selftest: $(LIB)/.unpacked
 	$(RESET_X) --out $(RESET_X_LEVEL_DIR)/reset_x/$(basename $(notdir $(NETLIST)))_selftest \
