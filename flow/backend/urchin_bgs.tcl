@@ -13,7 +13,13 @@ set clock_macro_masters $partitions
 set partition_clock_script flow/backend/partition_clock.tcl
 set macro_clock_levels 0
 set cts_setup_margin 10
-set hold_margin 10
+# Hold at the tree and global-route stages keeps 2 ps on the placement
+# estimates, and the routed repair keeps route_hold_margin on the
+# extraction. With 10 ps here, the tree stage put four hold buffers (90 ps
+# at SS) between slice_in_valid and the east edge's pixel counter; routed
+# and extracted, those paths missed setup by 52 ps with 44 ps of hold slack
+# at FF, and no later repair takes a hold buffer off a port's net.
+set hold_margin 2
 set route_setup_margin 5
 # Flat timing saw the scan inputs into the partitions 4 ps short of hold
 # in shift, which the top alone passed with 5 ps in hand.
