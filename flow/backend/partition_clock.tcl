@@ -376,10 +376,14 @@ proc balance_partition_clocks {entries} {
 # here: one over port_register_limit ps late moves one level up the tree
 # (onto the net in front of its leaf buffer, never onto a clock gate's
 # output), and a leaf's early ones get delay cells of their own in front of
-# them, one for each step of their mean deficit. The limit leaves 20 ps for
-# the difference between these estimates and the routed tree (8 ps on the
-# diagnostic run's worst port register).
-set port_register_limit 30.0
+# them, one for each step of their mean deficit. An early register that
+# takes an input shortens that input's budget: in the routed top of
+# 239a734, slice_out_chroma's registers came 25 ps before core_clk's mean
+# and slice_out_ready's paths into them missed setup by 34 ps, while their
+# outputs had time to spare. So the limit is 15 ps, under a delay cell's
+# step (23 ps); the routed tree differed from these estimates by 8 ps on
+# the diagnostic run's worst port register.
+set port_register_limit 15.0
 set port_register_rounds 3
 
 namespace eval port_registers {
