@@ -112,8 +112,11 @@ $(TOP_OUT)/5_4_repair.hash: $(TOP_OUT)/5_3_route.hash FORCE
 $(TOP_OUT)/5_5_fix.hash: $(TOP_OUT)/5_4_repair.hash FORCE
 	@$(STAMP) $@ $< flow/fix.tcl flow/reroute.tcl flow/extract.tcl $(TOP_BACKEND) $(TOP_OPENROAD_COMMON) $(TOP_SDC)
 
-$(TOP_OUT)/5_6_fix.hash: $(TOP_OUT)/5_5_fix.hash FORCE
+$(TOP_OUT)/5_6_fix_round.hash: $(TOP_OUT)/5_5_fix.hash FORCE
 	@$(STAMP) $@ $< flow/fix.tcl flow/reroute.tcl flow/extract.tcl $(TOP_BACKEND) $(TOP_OPENROAD_COMMON) $(TOP_SDC)
+
+$(TOP_OUT)/5_6_fix.hash: $(TOP_OUT)/5_6_fix_round.hash FORCE
+	@$(STAMP) $@ $< flow/top_hold.tcl flow/extract.tcl $(TOP_BACKEND) $(TOP_OPENROAD_COMMON) $(TOP_SDC) $(LIB)/.unpacked_tt
 
 $(TOP_OUT)/6_final.hash: $(TOP_OUT)/5_6_fix.hash FORCE
 	@$(STAMP) $@ $< flow/finish.tcl $(TOP_BACKEND) flow/gds.py flow/image.py $(TOP_OPENROAD_COMMON) $(TOP_SDC) \
@@ -160,8 +163,22 @@ $(TOP_OUT)/5_5_fix.odb: $(TOP_OUT)/5_5_fix.hash $(TOP_OUT)/5_4_repair.odb $(TOP_
 $(TOP_OUT)/5_5_fix.spef: $(TOP_OUT)/5_5_fix.odb
 	$(call top_run,FLOW_DB=$(TOP_OUT)/5_5_fix.odb FLOW_SPEF=$@ openroad -no_init -exit flow/extract.tcl,5_5_extract)
 
-$(TOP_OUT)/5_6_fix.odb: $(TOP_OUT)/5_6_fix.hash $(TOP_OUT)/5_5_fix.odb $(TOP_OUT)/5_5_fix.spef
-	$(call top_run,FLOW_FIX_FROM=5_5_fix FLOW_FIX_TO=5_6_fix openroad -no_init -exit flow/fix.tcl,5_6_fix)
+# The top's second fix round, then its inputs' hold as sign-off reads it,
+# one session for each mode and corner, mended by threshold swaps
+# (top_hold.tcl); the partitions' second round is their 5_6_fix.
+$(TOP_OUT)/5_6_fix_round.odb: $(TOP_OUT)/5_6_fix_round.hash $(TOP_OUT)/5_5_fix.odb $(TOP_OUT)/5_5_fix.spef
+	$(call top_run,FLOW_FIX_FROM=5_5_fix FLOW_FIX_TO=5_6_fix_round openroad -no_init -exit flow/fix.tcl,5_6_fix_round)
+
+$(TOP_OUT)/5_6_fix_round.spef: $(TOP_OUT)/5_6_fix_round.odb
+	$(call top_run,FLOW_DB=$(TOP_OUT)/5_6_fix_round.odb FLOW_SPEF=$@ openroad -no_init -exit flow/extract.tcl,5_6_extract)
+
+TOP_HOLD_SESSIONS := func_ff func_tt shift_ff shift_tt
+$(TOP_OUT)/5_6_fix.odb: $(TOP_OUT)/5_6_fix.hash $(TOP_OUT)/5_6_fix_round.odb $(TOP_OUT)/5_6_fix_round.spef $(LIB)/.unpacked_tt
+	rm -f $(TOP_OUT)/5_6_fix_round_hold_*.txt
+	$(foreach session,$(TOP_HOLD_SESSIONS),$(call top_run,FLOW_HOLD_FROM=5_6_fix_round \
+	  FLOW_HOLD_MODE=$(firstword $(subst _, ,$(session))) FLOW_HOLD_CORNER=$(lastword $(subst _, ,$(session))) \
+	  openroad -no_init -exit flow/top_hold.tcl,5_6_hold_$(session)) &&) true
+	$(call top_run,FLOW_HOLD_FROM=5_6_fix_round openroad -no_init -exit flow/top_hold.tcl,5_6_fix)
 
 $(TOP_OUT)/6_final.odb: $(TOP_OUT)/6_final.hash $(TOP_OUT)/5_6_fix.odb
 	$(call top_openroad,finish,6_final)
