@@ -18,54 +18,55 @@ pins on the east and west edges.
 
 ## Status
 
-**Not signed off as a whole.** Both partitions give SIGNOFF PASS; the top
-does not yet. The figures of this section come from the fix-stage pass
+**Not signed off as a whole.** Both partitions and the round tile give SIGNOFF PASS. The top, in both revisions, passed every check that its sign-off runs of this pass reached (setup, hold, port skew, clock slew, electrical, IR, LVS, routing and the function checks among them), but no run of the final top reached `drc`, `levels`, `goals`, `faults` and `record` within this session, so the top has no verdict on record. Its timing figures below come from the timing reports of those runs. The partitions' figures come from the fix-stage pass
 (`runs/10_fix_stage.rst`): the tile and the unit built with the scripts and
-RTL of commit `517ef90` (the tile from the closure pass's routed database,
-through the new fix stage; the unit from its clock tree on), each judged by
-a full `signoff run --record`. The top was not built to GDS on this
-commit's views (a diagnostic run of it stands in `runs/10_fix_stage.rst`),
-so its figures are still those of the second pass (`runs/06_second_pass.rst`,
-commit `480c9be`). Every miss stands in `signoff/pending` with its figure.
+RTL of commit `517ef90`, each judged by a full `signoff run --record`. The
+top's come from this pass (`runs/11_top_closure.rst`): built by `make
+top-final` at commit `4b19f2a` on the partitions' final views, and judged in
+both revisions (`signoff run signoff/urchin_bgs.toml --record`, and with
+`-D rev=round`).
 
 | level | cells | setup WNS SS | hold WNS FF | verdict | misses on the pending list |
 |---|---|---|---|---|---|
 | `bgs_tile` | 30,989 | +6 ps | +6 ps | PASS (28 passed) | none |
 | `bgs_splat_slice` | 17,282 | +3.7 ps | +2.1 ps | PASS (28 passed) | none |
-| `urchin_bgs` (second pass) | 7,414 own | -24 ps | met | OPEN | setup on `slice_in_valid`, port skew 55 ps, levels |
+| `urchin_bgs` | 6,746 own | +18 ps | +0.8 ps | no verdict: run cut short after `gatesim` (24 checks passed) | none listed; `drc`, `ir`, `routing`, `lvs`, `rtl`, `mutants`, `levels`, `goals`, `faults`, `record` not reached |
 | `bgs_tile_round` (revision round, ECO on the final base tile) | 31,019 | +5.6 ps | +6.0 ps | PASS (29 passed) | none |
+| `urchin_bgs`, revision round | 6,746 own | +18 ps | +0.8 ps | no verdict: run cut short in `drc` (28 checks passed) | none listed; `drc`, `levels`, `goals`, `faults`, `record` not reached |
 
-Closed in this pass: the tile's last 6 slew pins (the fix stage sizes the
-drivers that the extraction after the routed repair finds over 288 ps); the
-unit's setup (-262 ps in the closure pass's rebuild, now +3.7 ps), hold
-(-3 ps, now +2.1 ps), port skew (54 ps, now 25 ps) and the clock-pin slew
-that its rebuild broke (68.5 ps at TT, now 33.2 ps). The flow gained a
-scripted ECO stage after the routed repair, `make fix`, in two rounds; the
-unit's routed repair keeps 5 ps of hold instead of 10.
+Closed in this pass, at the top: port skew (55 ps in the second pass; now
+the port registers lie within 17 ps of their clock's mean on the flow's
+extraction), setup on the east edge's inputs (-24 ps in the second pass,
+-52 and -38 ps on this pass's routed databases before the fixes below), the
+router markers that the diagnostic run's routed repair left, and the
+inputs' hold at FF that sign-off reads differently from the flow (-4.9 ps
+on this pass's first full run). The top's configuration now reads each
+partition's run through a `report` entry, for `levels`, which no run has
+reached yet. The top's flow gained: a balance of
+`fabric_clk`'s own tree and a check of its port registers as one group per
+clock at the tree stage; 2 ps instead of 10 of hold on the placement
+estimates, since the tree stage's hold buffers sat on `slice_in_valid`'s
+net; a routed repair of its own (`flow/top_repair.tcl`) that moves only new
+and resized cells, puts the east edge's capture registers behind delay
+cells within port skew, and repairs hold within setup; and a last stage
+(`flow/top_hold.tcl`) that reads the inputs' hold as sign-off does, one
+session a corner and mode with the vias' resistance, and mends it by
+threshold swaps.
 
 Revision round: `make eco-round` on the final base tile added 70 cells,
 removed 40, moved none and rerouted 162 nets; `make check-eco` passes
 every limit of the late change, and the round tile gives SIGNOFF PASS (29
-checks, `frozen` included). The partitions' own checks pass on their final
-netlists and databases: scan shift, reset X, SLVT share, channel overflow
-and floorplan.
+checks, `frozen` included). The round hierarchy is the same top and unit
+with the round tile's views, GDS and record. On the final top, both hierarchies pass scan shift (12 chains, 1,018 top flops) and reset X; the top passes its floorplan check, channel overflow (no congested gcell) and SLVT share (5.77%). Flat timing, every mode and corner: base func SS setup -3 ps (2 endpoints, `slice_out_ready` into the east FIFO, timed against the flat mean, whose reference register lies inside the unit), hold met; round func SS setup and FF hold each under 0.5 ps short on one endpoint; shift met in both.
 
-Open: the top, to be built on the partitions' final views and judged. A
-diagnostic run of this pass, on views from the partitions' first fix round,
-routed with no marker and read -9.5 ps of setup (`slice_out_ready` into the
-east edge's FIFO) and -9.3 ps of hold at FF (`scan_in[10]`) on its
-extraction, before its repair; it had no sign-off run. Then the round
-hierarchy, the hand-off views of the top in both revisions, flat timing
-and the top's scan shift and reset X. The tile's four remaining mutant
-survivors stay with their reasons (`runs/09_mutant_survivors.rst`).
+Open: a full `signoff run --record` of the final top in both revisions (the runs of this pass did not finish within the session; one base run of the final top was stopped by the kernel for lack of memory beside the round run and flat timing, and started again); the flat-timing setup miss of 3 ps on `slice_out_ready` against the flat mean; the release (both hierarchies on record, `make signoff` from a clean checkout). The tile's four remaining mutant survivors stay with their
+reasons (`runs/09_mutant_survivors.rst`).
 
 The specification shares the 3% IR-drop limit as 0.8% inside a partition
 and 2.2% in the top. The sign-off adds `power.macro_mw` to each SRAM's own
 Liberty power, so the tile is judged with 36.3 mW of macro power against
 the specification's 8.4 mW and its drop is an overestimate; at that power
 both partitions pass (tile 0.68%, unit 0.60%).
-The top's `levels` check fails until the top is built again beside the
-partitions' runs on record.
 
 RTL freeze is declared at commit `86c7132`. Since then the RTL changed at
 `59bfac1` (tile register-file write-back), `8eaf1ae` (tile read select, top
@@ -79,40 +80,38 @@ solution never exceeds 16,368, and saturation needs 16,376.
 Figures below name their run. The sign-off figures are the full `signoff
 run --record` of each level (the rows in `runs/signoff.csv`): the tile's,
 the unit's and the round tile's on the final databases of the flow at
-commit `517ef90`, the top's on the second pass's (`480c9be`). Figures that pass through an SRAM
+commit `517ef90`; the top's timing, IR and LVS figures come from the
+unfinished runs of this pass on the top of `4b19f2a`. Figures that pass through an SRAM
 pin rest on the macros' typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | tile setup +6 ps, hold +6 ps; unit setup +3.7 ps, hold +2.1 ps at FF; top (second pass) -24 ps (`slice_in_valid` into the east edge), hold met | signoff `slack` |
-| fabric clock | 500 MHz, asynchronous | top met (second pass) | signoff `slack` |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | tile setup +6 ps, hold +6 ps; unit setup +3.7 ps, hold +2.1 ps at FF; top setup +18 ps at SS, hold +0.8 ps at FF (this pass, runs not finished) | signoff `slack` |
+| fabric clock | 500 MHz, asynchronous | top met (this pass) | signoff `slack` |
 | iteration time | about 1,600 cycles (goal at most 1,700) | 1,619 cycles | bench `+test=workload` |
 | slice latency | at most 13 cycles | 11 cycles, fixed | bench `+test=workload` |
 | splat overhead per grid row | goal at most 80 cycles | 0 (3,072 cycles for 3,072 pixels) | bench `+test=workload` |
 | slice overhead per grid row | about 64, goal at most 80 cycles | 70.6 (4,766 cycles for 3,072 pixels) | bench `+test=workload` |
-| SLVT share | at most 28% of cells | tile 5.2%, unit 6.4%, top (second pass) 5.5% | final report of each level |
+| SLVT share | at most 28% of cells | tile 5.2%, unit 6.4%, top 5.77% | final report of each level |
 | tile cells | about 22,000 placed | 27,116 placed, 30,989 final | `runs/07_closure_pass.rst`, `runs/10_fix_stage.rst` |
 | unit cells | about 20,000 placed | 14,565 placed, 17,282 final | `runs/10_fix_stage.rst` |
-| top cells of its own | about 10,000 | 7,414 final (second pass) | `runs/06_second_pass.rst` |
+| top cells of its own | about 10,000 | 6,746 final (this pass) | `runs/11_top_closure.rst` |
 | tile outline | square, 52% start | 131.76 x 131.76 um die (frozen), 52.2% at the floorplan | floorplan report of the tile |
 | unit outline | 2:1, 52% start | 103.14 x 51.57 um die (frozen), 52.0% at the floorplan | floorplan report of the unit |
-| top outline | 2:1, channels at most 12 um | 581.04 x 290.52 um (frozen), channels 12.0 um | floorplan report of the top, this pass's diagnostic run |
-| global-route overflow | none in any macro channel | tile: none in its four channels (closure pass); unit and top as before | `check-channels` |
-| port skew | at most 50 ps | tile 25 ps, unit 25 ps, top (second pass) 55 ps at SS | signoff `clocks` |
-| clock-pin slew | at most 60 ps at TT | tile 36 ps, unit 33 ps | signoff `clocks` |
+| top outline | 2:1, channels at most 12 um | 581.04 x 290.52 um (frozen), channels 12.0 um | `check-floorplan-top`, this pass |
+| global-route overflow | none in any macro channel | tile: none in its four channels (closure pass); top: none (this pass); unit as before | `check-channels` |
+| port skew | at most 50 ps | tile 25 ps, unit 25 ps; top passes (this pass; flow extraction: port registers within 17 ps of the mean at SS) | signoff `clocks` |
+| clock-pin slew | at most 60 ps at TT | tile 36 ps, unit 33 ps, top passes (this pass) | signoff `clocks` |
 | ECO (revision round) | at most 300 cells added or resized, none moved over 5 um | 70 added, 0 resized, 40 removed, 0 moved, 162 nets rerouted, no flop or port added | `make check-eco`, signoff `frozen` |
 | mutants | 26 of 30, 14 of 20 in control | pass at every level; tile 28 of 30 and 18 of 20, with its own bench; unit 96.7% and 100% in control; the survivors and their reasons in `runs/09_mutant_survivors.rst` | signoff `mutants` |
 | coverage | 90% of lines and branches | see above | CI |
-| IR drop | 0.8% in a partition, 2.2% at the top | tile 0.68%, unit 0.60%, both with the added macro power, so overestimates; top 1.76% on VDD and 2.03% on VSS, fed at 105 bumps (second pass) | signoff `ir` |
-| LVS | clean | tile and unit clean (this pass), top clean (second pass) | signoff `lvs` |
-| DRC | clean | tile and unit clean (this pass, on the windows that the command draws); top clean (354 of 1,770 windows, second pass) | signoff `drc` |
-| flat timing | every mode and corner | not run in this pass; second pass: func SS -88 ps (the tile's own path, now closed), hold -3 ps at FF (the unit's), -4 ps in shift at the top's scan inputs | `make flat-timing` |
+| IR drop | 0.8% in a partition, 2.2% at the top | tile 0.68%, unit 0.60%, both with the added macro power, so overestimates; top 1.78% on VDD and 2.06% on VSS, fed at the bumps (revision round's run of this pass) | signoff `ir` |
+| LVS | clean | tile and unit clean (fix-stage pass), top clean (revision round's run of this pass) | signoff `lvs` |
+| DRC | clean | tile and unit clean (fix-stage pass, on the windows that the command draws); top: not reached in this pass (second pass: clean, 354 of 1,770 windows) | signoff `drc` |
+| flat timing | every mode and corner | base: func SS setup -3 ps (2 endpoints), hold met; round: under 0.5 ps short on one endpoint each at func SS setup and FF hold; shift met | `make flat-timing`, this pass |
 
-Open items: the top's port registers, which its own tree does not yet
-balance as one group (on the diagnostic run the east edge's FIFO pointers
-are clocked 57 ps ahead of the mean of the top's registers at SS, which is
-also why `slice_out_ready` misses setup); the shift-mode hold misses of
-4 ps that only flat timing showed at the top's scan inputs (second pass);
+Open items: a finished `signoff run --record` of the top in both revisions;
+flat timing's 3 ps setup miss on `slice_out_ready` against the flat mean;
 a tile-level bench that can see clock-gate enables, which would kill the
 tile's remaining mutant survivors.
 
