@@ -111,7 +111,9 @@ pin rest on the macros' typical-only views and are estimates.
 | flat timing | every mode and corner | base: func SS setup -3 ps (2 endpoints), hold met; round: under 0.5 ps short on one endpoint each at func SS setup and FF hold; shift met | `make flat-timing`, this pass |
 
 Open items: a finished `signoff run --record` of the top in both revisions;
-flat timing's 3 ps setup miss on `slice_out_ready` against the flat mean;
+flat timing's 3 ps setup miss on `slice_out_ready` against the flat mean
+(an own check's miss, so `signoff/pending`, which takes only the command's
+checks, does not list it);
 a tile-level bench that can see clock-gate enables, which would kill the
 tile's remaining mutant survivors.
 
