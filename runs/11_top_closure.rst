@@ -235,8 +235,8 @@ they reached, all passed:
    * - base
      - lock, size, structure, design, equiv, parasitics, electrical, slack,
        corners, crossings, placement, clocks, constrained, exceptions, sdc,
-       grid, macros, bench, power, coverage, gatesim
-     - ir, routing, lvs, rtl, mutants, drc, levels, goals, faults, record
+       grid, macros, bench, power, coverage, gatesim, ir, lvs, routing, rtl
+     - mutants, drc, levels, goals, faults, record
    * - round
      - the same, and ir, routing, lvs, rtl, mutants
      - drc (in progress), levels, goals, faults, record
@@ -269,8 +269,10 @@ figures):
      - +0.0062 ns
      - +0.0008 ns
 
-IR drop (round run): 1.78% on VDD and 2.06% on VSS at the bumps, against
-2.2%. LVS (round run): clean, traced to the partitions' and cells' pins.
+IR drop (both runs): 1.78% on VDD and 2.06% on VSS at the bumps, against
+2.2%. LVS (both runs): clean, traced to the partitions' and cells' pins
+(the kit has no LVS deck). The round run had drawn 201 DRC windows with
+``drc`` still running at 16:00 UTC.
 
 Own checks on the final top
 ---------------------------

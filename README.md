@@ -30,9 +30,9 @@ both revisions (`signoff run signoff/urchin_bgs.toml --record`, and with
 |---|---|---|---|---|---|
 | `bgs_tile` | 30,989 | +6 ps | +6 ps | PASS (28 passed) | none |
 | `bgs_splat_slice` | 17,282 | +3.7 ps | +2.1 ps | PASS (28 passed) | none |
-| `urchin_bgs` | 6,746 own | +18 ps | +0.8 ps | no verdict: run cut short after `gatesim` (24 checks passed) | none listed; `drc`, `ir`, `routing`, `lvs`, `rtl`, `mutants`, `levels`, `goals`, `faults`, `record` not reached |
+| `urchin_bgs` | 6,746 own | +18 ps | +0.8 ps | no verdict: run unfinished (25 checks passed, 3 N/A) | none listed; `mutants`, `drc`, `levels`, `goals`, `faults`, `record` not reached |
 | `bgs_tile_round` (revision round, ECO on the final base tile) | 31,019 | +5.6 ps | +6.0 ps | PASS (29 passed) | none |
-| `urchin_bgs`, revision round | 6,746 own | +18 ps | +0.8 ps | no verdict: run cut short in `drc` (28 checks passed) | none listed; `drc`, `levels`, `goals`, `faults`, `record` not reached |
+| `urchin_bgs`, revision round | 6,746 own | +18 ps | +0.8 ps | no verdict: run unfinished, in `drc` (26 checks passed, 3 N/A) | none listed; `drc`, `levels`, `goals`, `faults`, `record` not reached |
 
 Closed in this pass, at the top: port skew (55 ps in the second pass; now
 the port registers lie within 17 ps of their clock's mean on the flow's
@@ -105,8 +105,8 @@ pin rest on the macros' typical-only views and are estimates.
 | ECO (revision round) | at most 300 cells added or resized, none moved over 5 um | 70 added, 0 resized, 40 removed, 0 moved, 162 nets rerouted, no flop or port added | `make check-eco`, signoff `frozen` |
 | mutants | 26 of 30, 14 of 20 in control | pass at every level; tile 28 of 30 and 18 of 20, with its own bench; unit 96.7% and 100% in control; the survivors and their reasons in `runs/09_mutant_survivors.rst` | signoff `mutants` |
 | coverage | 90% of lines and branches | see above | CI |
-| IR drop | 0.8% in a partition, 2.2% at the top | tile 0.68%, unit 0.60%, both with the added macro power, so overestimates; top 1.78% on VDD and 2.06% on VSS, fed at the bumps (revision round's run of this pass) | signoff `ir` |
-| LVS | clean | tile and unit clean (fix-stage pass), top clean (revision round's run of this pass) | signoff `lvs` |
+| IR drop | 0.8% in a partition, 2.2% at the top | tile 0.68%, unit 0.60%, both with the added macro power, so overestimates; top 1.78% on VDD and 2.06% on VSS, fed at the bumps (both revisions' runs of this pass) | signoff `ir` |
+| LVS | clean | tile and unit clean (fix-stage pass), top clean (both revisions' runs of this pass) | signoff `lvs` |
 | DRC | clean | tile and unit clean (fix-stage pass, on the windows that the command draws); top: not reached in this pass (second pass: clean, 354 of 1,770 windows) | signoff `drc` |
 | flat timing | every mode and corner | base: func SS setup -3 ps (2 endpoints), hold met; round: under 0.5 ps short on one endpoint each at func SS setup and FF hold; shift met | `make flat-timing`, this pass |
 
