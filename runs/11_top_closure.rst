@@ -290,3 +290,8 @@ Own checks on the final top
   included, whose reference register lies inside the unit and is clocked
   later than the top's own mean; sign-off times the top by the partitions'
   views. The miss is listed, not waived.
+
+At 16:31 UTC the round run finished: ``drc`` passed (354 windows, 6,094 s),
+``levels`` and ``goals`` passed, and the verdict was **SIGNOFF PASS
+urchin_bgs-round: 29 passed**; its 23 figures are in ``runs/signoff.csv``.
+The base run was then in ``drc`` with 26 checks passed.

@@ -18,7 +18,7 @@ pins on the east and west edges.
 
 ## Status
 
-**Not signed off as a whole.** Both partitions and the round tile give SIGNOFF PASS. The top, in both revisions, passed every check that its sign-off runs of this pass reached (setup, hold, port skew, clock slew, electrical, IR, LVS, routing and the function checks among them), but no run of the final top reached `drc`, `levels`, `goals`, `faults` and `record` within this session, so the top has no verdict on record. Its timing figures below come from the timing reports of those runs. The partitions' figures come from the fix-stage pass
+**Not signed off as a whole.** Both partitions and the round tile give SIGNOFF PASS, and the round hierarchy (`urchin_bgs` with `-D rev=round`, the top of `4b19f2a`) gives SIGNOFF PASS on record (29 passed, `drc` and `levels` included). The base top is the same layout with the base tile; its run passed every check that it reached (26, `mutants` included) but had not finished `drc`, `levels` and `goals` within this session, so the base hierarchy has no verdict on record. Its timing figures below come from the timing reports of those runs. The partitions' figures come from the fix-stage pass
 (`runs/10_fix_stage.rst`): the tile and the unit built with the scripts and
 RTL of commit `517ef90`, each judged by a full `signoff run --record`. The
 top's come from this pass (`runs/11_top_closure.rst`): built by `make
@@ -32,7 +32,7 @@ both revisions (`signoff run signoff/urchin_bgs.toml --record`, and with
 | `bgs_splat_slice` | 17,282 | +3.7 ps | +2.1 ps | PASS (28 passed) | none |
 | `urchin_bgs` | 6,746 own | +18 ps | +0.8 ps | no verdict: run unfinished (25 checks passed, 3 N/A) | none listed; `mutants`, `drc`, `levels`, `goals`, `faults`, `record` not reached |
 | `bgs_tile_round` (revision round, ECO on the final base tile) | 31,019 | +5.6 ps | +6.0 ps | PASS (29 passed) | none |
-| `urchin_bgs`, revision round | 6,746 own | +18 ps | +0.8 ps | no verdict: run unfinished, in `drc` (26 checks passed, 3 N/A) | none listed; `drc`, `levels`, `goals`, `faults`, `record` not reached |
+| `urchin_bgs`, revision round | 6,746 own | +18 ps | +0.8 ps | PASS (29 passed; `levels` reads the round tile's and the unit's runs) | none |
 
 Closed in this pass, at the top: port skew (55 ps in the second pass; now
 the port registers lie within 17 ps of their clock's mean on the flow's
