@@ -295,3 +295,19 @@ At 16:31 UTC the round run finished: ``drc`` passed (354 windows, 6,094 s),
 ``levels`` and ``goals`` passed, and the verdict was **SIGNOFF PASS
 urchin_bgs-round: 29 passed**; its 23 figures are in ``runs/signoff.csv``.
 The base run was then in ``drc`` with 26 checks passed.
+
+The base run was stopped with the session. A new run of the same top and
+views (``make handoff`` found every view current), ``signoff run
+signoff/urchin_bgs.toml -j 10 --record``, alone on the machine but for
+flat-timing sessions of one thread, finished with **SIGNOFF PASS
+urchin_bgs-base: 29 passed** (not applicable: ``frozen``, ``antenna``,
+``rebuilt``, ``faults``, ``record``). ``drc`` passed on 354 of 1,770
+windows in 5,441 s, ``routing`` and ``lvs`` passed, ``ir`` passed, and
+``levels`` read the base tile's and the unit's runs. Its figures replace
+the older base rows in ``runs/signoff.csv``: setup +18.0 ps, hold +0.8 ps,
+wire length 164,909 um, 206.98 mW. Its ``mutants`` check passed at its bar
+with two survivors, both in the control class and both on
+``u_tile1.u_jacobi.fresh_valid`` (``rtl/tile/tile_jacobi.sv``, line 121:
+103, ``stream_valid[3]`` stuck at 1; 110, ``stream_plane[3] != 5'd24``
+stuck at 1). The round run's draw left the same two. No test for them has
+been written yet.

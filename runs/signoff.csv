@@ -67,21 +67,21 @@ urchin_bgs-base,bench_slice_latency_cycles,11
 urchin_bgs-base,bench_slice_pixels,3072
 urchin_bgs-base,bench_splat_cycles,3072
 urchin_bgs-base,bench_splat_pixels,3072
-urchin_bgs-base,cell_area_um2,1043.4
+urchin_bgs-base,cell_area_um2,991.119
 urchin_bgs-base,core_area_um2,166926
 urchin_bgs-base,die_area_um2,168804
 urchin_bgs-base,excepted_endpoints,170
 urchin_bgs-base,exceptions,9
-urchin_bgs-base,hold_slack_ns,0.006778
+urchin_bgs-base,hold_slack_ns,0.000782
 urchin_bgs-base,max_delays_ns,24
 urchin_bgs-base,period_ns,1
-urchin_bgs-base,power_mw,178.427
-urchin_bgs-base,setup_slack_ns,-0.023574
+urchin_bgs-base,power_mw,206.983
+urchin_bgs-base,setup_slack_ns,0.018041
 urchin_bgs-base,slice_row_overhead_cycles,70.5833
 urchin_bgs-base,splat_row_overhead_cycles,0
-urchin_bgs-base,synth_cells,3342
+urchin_bgs-base,synth_cells,3355
 urchin_bgs-base,timed_endpoints,5678
-urchin_bgs-base,wire_length_um,170841
+urchin_bgs-base,wire_length_um,164909
 urchin_bgs-round,bench_grid_rows,24
 urchin_bgs-round,bench_iteration_cycles,1619
 urchin_bgs-round,bench_refill_cycles,78

@@ -18,7 +18,7 @@ pins on the east and west edges.
 
 ## Status
 
-**Not signed off as a whole.** Both partitions and the round tile give SIGNOFF PASS, and the round hierarchy (`urchin_bgs` with `-D rev=round`, the top of `4b19f2a`) gives SIGNOFF PASS on record (29 passed, `drc` and `levels` included). The base top is the same layout with the base tile; its run passed every check that it reached (26, `mutants` included) but had not finished `drc`, `levels` and `goals` within this session, so the base hierarchy has no verdict on record. Its timing figures below come from the timing reports of those runs. The partitions' figures come from the fix-stage pass
+**Every level of both revisions gives SIGNOFF PASS on record; flat timing, an own check, still misses by under 3 ps, and the release run from a clean checkout has not been made.** Both partitions and the round tile give SIGNOFF PASS, and so do both hierarchies on the top of `4b19f2a`: `urchin_bgs` (29 passed, `drc` and `levels` included) and `urchin_bgs` with `-D rev=round` (29 passed). The partitions' figures come from the fix-stage pass
 (`runs/10_fix_stage.rst`): the tile and the unit built with the scripts and
 RTL of commit `517ef90`, each judged by a full `signoff run --record`. The
 top's come from this pass (`runs/11_top_closure.rst`): built by `make
@@ -30,7 +30,7 @@ both revisions (`signoff run signoff/urchin_bgs.toml --record`, and with
 |---|---|---|---|---|---|
 | `bgs_tile` | 30,989 | +6 ps | +6 ps | PASS (28 passed) | none |
 | `bgs_splat_slice` | 17,282 | +3.7 ps | +2.1 ps | PASS (28 passed) | none |
-| `urchin_bgs` | 6,746 own | +18 ps | +0.8 ps | no verdict: run unfinished (25 checks passed, 3 N/A) | none listed; `mutants`, `drc`, `levels`, `goals`, `faults`, `record` not reached |
+| `urchin_bgs` | 6,746 own | +18 ps | +0.8 ps | PASS (29 passed; `levels` reads the base tile's and the unit's runs) | none |
 | `bgs_tile_round` (revision round, ECO on the final base tile) | 31,019 | +5.6 ps | +6.0 ps | PASS (29 passed) | none |
 | `urchin_bgs`, revision round | 6,746 own | +18 ps | +0.8 ps | PASS (29 passed; `levels` reads the round tile's and the unit's runs) | none |
 
@@ -59,8 +59,8 @@ every limit of the late change, and the round tile gives SIGNOFF PASS (29
 checks, `frozen` included). The round hierarchy is the same top and unit
 with the round tile's views, GDS and record. On the final top, both hierarchies pass scan shift (12 chains, 1,018 top flops) and reset X; the top passes its floorplan check, channel overflow (no congested gcell) and SLVT share (5.77%). Flat timing, every mode and corner: base func SS setup -3 ps (2 endpoints, `slice_out_ready` into the east FIFO, timed against the flat mean, whose reference register lies inside the unit), hold met; round func SS setup and FF hold each under 0.5 ps short on one endpoint; shift met in both.
 
-Open: a full `signoff run --record` of the final top in both revisions (the runs of this pass did not finish within the session; one base run of the final top was stopped by the kernel for lack of memory beside the round run and flat timing, and started again); the flat-timing setup miss of 3 ps on `slice_out_ready` against the flat mean; the release (both hierarchies on record, `make signoff` from a clean checkout). The tile's four remaining mutant survivors stay with their
-reasons (`runs/09_mutant_survivors.rst`).
+Open: the flat-timing setup miss of 3 ps on `slice_out_ready` against the flat mean, and the round hierarchy's hold miss under 0.5 ps on `scan_in[2]` at FF; the release (`make signoff` from a clean checkout). The tile's four remaining mutant survivors stay with their
+reasons (`runs/09_mutant_survivors.rst`). The top's own mutant run leaves two survivors in the tile's Jacobi stream (103 and 110, both on `u_jacobi.fresh_valid`, in the control class) in both revisions; the check passes at its bar, and no test for them has been written yet.
 
 The specification shares the 3% IR-drop limit as 0.8% inside a partition
 and 2.2% in the top. The sign-off adds `power.macro_mw` to each SRAM's own
@@ -80,13 +80,13 @@ solution never exceeds 16,368, and saturation needs 16,376.
 Figures below name their run. The sign-off figures are the full `signoff
 run --record` of each level (the rows in `runs/signoff.csv`): the tile's,
 the unit's and the round tile's on the final databases of the flow at
-commit `517ef90`; the top's timing, IR and LVS figures come from the
-unfinished runs of this pass on the top of `4b19f2a`. Figures that pass through an SRAM
+commit `517ef90`; the top's from the runs of this pass on the top of
+`4b19f2a`, in both revisions. Figures that pass through an SRAM
 pin rest on the macros' typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | tile setup +6 ps, hold +6 ps; unit setup +3.7 ps, hold +2.1 ps at FF; top setup +18 ps at SS, hold +0.8 ps at FF (this pass, runs not finished) | signoff `slack` |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | tile setup +6 ps, hold +6 ps; unit setup +3.7 ps, hold +2.1 ps at FF; top setup +18 ps at SS, hold +0.8 ps at FF (both revisions) | signoff `slack` |
 | fabric clock | 500 MHz, asynchronous | top met (this pass) | signoff `slack` |
 | iteration time | about 1,600 cycles (goal at most 1,700) | 1,619 cycles | bench `+test=workload` |
 | slice latency | at most 13 cycles | 11 cycles, fixed | bench `+test=workload` |
@@ -107,15 +107,15 @@ pin rest on the macros' typical-only views and are estimates.
 | coverage | 90% of lines and branches | see above | CI |
 | IR drop | 0.8% in a partition, 2.2% at the top | tile 0.68%, unit 0.60%, both with the added macro power, so overestimates; top 1.78% on VDD and 2.06% on VSS, fed at the bumps (both revisions' runs of this pass) | signoff `ir` |
 | LVS | clean | tile and unit clean (fix-stage pass), top clean (both revisions' runs of this pass) | signoff `lvs` |
-| DRC | clean | tile and unit clean (fix-stage pass, on the windows that the command draws); top: not reached in this pass (second pass: clean, 354 of 1,770 windows) | signoff `drc` |
+| DRC | clean | tile and unit clean (fix-stage pass, on the windows that the command draws); top clean in both revisions (354 of 1,770 windows each) | signoff `drc` |
 | flat timing | every mode and corner | base: func SS setup -3 ps (2 endpoints), hold met; round: under 0.5 ps short on one endpoint each at func SS setup and FF hold; shift met | `make flat-timing`, this pass |
 
-Open items: a finished `signoff run --record` of the top in both revisions;
-flat timing's 3 ps setup miss on `slice_out_ready` against the flat mean
-(an own check's miss, so `signoff/pending`, which takes only the command's
-checks, does not list it);
-a tile-level bench that can see clock-gate enables, which would kill the
-tile's remaining mutant survivors.
+Open items: flat timing's 3 ps setup miss on `slice_out_ready` against
+the flat mean and the round hierarchy's hold miss under 0.5 ps (an own
+check's misses, so `signoff/pending`, which takes only the command's
+checks, does not list them); the release run from a clean checkout; tests
+for the top's two mutant survivors; a tile-level bench that can see
+clock-gate enables, which would kill the tile's remaining mutant survivors.
 
 `LANES` is 1: its placed tile count is the nearer to the estimate.
 
