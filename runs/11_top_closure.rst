@@ -298,8 +298,8 @@ The base run was then in ``drc`` with 26 checks passed.
 
 The base run was stopped with the session. A new run of the same top and
 views (``make handoff`` found every view current), ``signoff run
-signoff/urchin_bgs.toml -j 10 --record``, alone on the machine but for
-flat-timing sessions of one thread, finished with **SIGNOFF PASS
+signoff/urchin_bgs.toml -j 10 --record``, beside the next pass's top
+stages and flat-timing sessions, finished with **SIGNOFF PASS
 urchin_bgs-base: 29 passed** (not applicable: ``frozen``, ``antenna``,
 ``rebuilt``, ``faults``, ``record``). ``drc`` passed on 354 of 1,770
 windows in 5,441 s, ``routing`` and ``lvs`` passed, ``ir`` passed, and
