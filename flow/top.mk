@@ -115,8 +115,16 @@ $(TOP_OUT)/5_5_fix.hash: $(TOP_OUT)/5_4_repair.hash FORCE
 $(TOP_OUT)/5_6_fix_round.hash: $(TOP_OUT)/5_5_fix.hash FORCE
 	@$(STAMP) $@ $< flow/fix.tcl flow/reroute.tcl flow/extract.tcl $(TOP_BACKEND) $(TOP_OPENROAD_COMMON) $(TOP_SDC)
 
-$(TOP_OUT)/5_6_fix.hash: $(TOP_OUT)/5_6_fix_round.hash FORCE
+$(TOP_OUT)/5_6_hold.hash: $(TOP_OUT)/5_6_fix_round.hash FORCE
 	@$(STAMP) $@ $< flow/top_hold.tcl flow/extract.tcl $(TOP_BACKEND) $(TOP_OPENROAD_COMMON) $(TOP_SDC) $(LIB)/.unpacked_tt
+
+$(TOP_OUT)/5_6_flat/lists.hash: $(TOP_OUT)/5_6_hold.hash FORCE
+	@$(STAMP) $@ $< flow/top_flat_list.tcl flow/flat_timing.tcl flow/platform.tcl $(TOP_SDC) $(TOP_FLAT_PARTITION_FILES) \
+	  TOP_FLAT_MARGIN=$(TOP_FLAT_MARGIN)
+
+$(TOP_OUT)/5_6_fix.hash: $(TOP_OUT)/5_6_flat/lists.hash FORCE
+	@$(STAMP) $@ $< flow/top_flat.tcl flow/top_repair.tcl flow/reroute.tcl flow/extract.tcl $(TOP_BACKEND) \
+	  $(TOP_OPENROAD_COMMON) $(TOP_SDC)
 
 $(TOP_OUT)/6_final.hash: $(TOP_OUT)/5_6_fix.hash FORCE
 	@$(STAMP) $@ $< flow/finish.tcl $(TOP_BACKEND) flow/gds.py flow/image.py $(TOP_OPENROAD_COMMON) $(TOP_SDC) \
@@ -173,12 +181,48 @@ $(TOP_OUT)/5_6_fix_round.spef: $(TOP_OUT)/5_6_fix_round.odb
 	$(call top_run,FLOW_DB=$(TOP_OUT)/5_6_fix_round.odb FLOW_SPEF=$@ openroad -no_init -exit flow/extract.tcl,5_6_extract)
 
 TOP_HOLD_SESSIONS := func_ff func_tt shift_ff shift_tt
-$(TOP_OUT)/5_6_fix.odb: $(TOP_OUT)/5_6_fix.hash $(TOP_OUT)/5_6_fix_round.odb $(TOP_OUT)/5_6_fix_round.spef $(LIB)/.unpacked_tt
+$(TOP_OUT)/5_6_hold.odb: $(TOP_OUT)/5_6_hold.hash $(TOP_OUT)/5_6_fix_round.odb $(TOP_OUT)/5_6_fix_round.spef $(LIB)/.unpacked_tt
 	rm -f $(TOP_OUT)/5_6_fix_round_hold_*.txt
 	$(foreach session,$(TOP_HOLD_SESSIONS),$(call top_run,FLOW_HOLD_FROM=5_6_fix_round \
 	  FLOW_HOLD_MODE=$(firstword $(subst _, ,$(session))) FLOW_HOLD_CORNER=$(lastword $(subst _, ,$(session))) \
 	  openroad -no_init -exit flow/top_hold.tcl,5_6_hold_$(session)) &&) true
-	$(call top_run,FLOW_HOLD_FROM=5_6_fix_round openroad -no_init -exit flow/top_hold.tcl,5_6_fix)
+	$(call top_run,FLOW_HOLD_FROM=5_6_fix_round openroad -no_init -exit flow/top_hold.tcl,5_6_hold)
+
+$(TOP_OUT)/5_6_hold.spef: $(TOP_OUT)/5_6_hold.odb
+	$(call top_run,FLOW_DB=$(TOP_OUT)/5_6_hold.odb FLOW_SPEF=$@ openroad -no_init -exit flow/extract.tcl,5_6_hold_extract)
+
+# Then the port paths as flat timing reads them (top_flat_list.tcl), with
+# each tile revision, every mode and corner, TOP_FLAT_JOBS sessions of one
+# thread at once, mended on the routed top (top_flat.tcl). The partitions'
+# netlists and parasitics are their final ones, the round tile's from its
+# ECO.
+TOP_FLAT_MARGIN := 2
+TOP_FLAT_JOBS ?= 6
+TOP_FLAT_REVISIONS := base round
+TOP_FLAT_SESSIONS := $(foreach rev,$(TOP_FLAT_REVISIONS),$(foreach mode,func shift,$(foreach corner,ss tt ff,$(rev)_$(mode)_$(corner))))
+TOP_FLAT_DIR := $(TOP_OUT)/5_6_flat
+TOP_FLAT_LISTS := $(TOP_FLAT_SESSIONS:%=$(TOP_FLAT_DIR)/%.list)
+top_flat_tile = $(if $(filter round,$(1)),build/bgs_tile_round,build/bgs_tile)
+TOP_FLAT_PARTITION_FILES := $(foreach rev,$(TOP_FLAT_REVISIONS),$(foreach suffix,v spef,$(call top_flat_tile,$(rev))/6_final.$(suffix))) \
+  build/bgs_splat_slice/6_final.v build/bgs_splat_slice/6_final.spef
+
+$(TOP_FLAT_DIR)/%.list: $(TOP_FLAT_DIR)/lists.hash $(TOP_OUT)/5_6_hold.odb $(TOP_OUT)/5_6_hold.spef \
+  $(TOP_FLAT_PARTITION_FILES) build/bgs_tile_round/timing_round.txt $(LIB)/.unpacked $(LIB)/.unpacked_tt
+	@echo "flat port paths, $*, log $(TOP_FLAT_DIR)/$*.log"
+	@FLOW_ROOT=$(CURDIR) FLOW_LIB_DIR=$(CURDIR)/$(LIB) FLAT_PARASITICS=spef \
+	  FLAT_TOP_NETLIST=$(TOP_OUT)/5_6_hold.v FLAT_TOP_SPEF=$(TOP_OUT)/5_6_hold.spef \
+	  FLAT_TILE_NETLIST=$(call top_flat_tile,$(word 1,$(subst _, ,$*)))/6_final.v \
+	  FLAT_TILE_SPEF=$(call top_flat_tile,$(word 1,$(subst _, ,$*)))/6_final.spef \
+	  FLAT_UNIT_NETLIST=build/bgs_splat_slice/6_final.v FLAT_UNIT_SPEF=build/bgs_splat_slice/6_final.spef \
+	  FLAT_SDC="$(TOP_SDC)" SIGNOFF_MODE=$(word 2,$(subst _, ,$*)) FLAT_CORNER=$(word 3,$(subst _, ,$*)) \
+	  FLAT_REPORT=$(TOP_FLAT_DIR)/$*.rpt FLAT_LIST=$@ FLAT_LIST_MARGIN=$(TOP_FLAT_MARGIN) \
+	  sta -no_init -no_splash -threads 1 -exit flow/top_flat_list.tcl > $(TOP_FLAT_DIR)/$*.log 2>&1 \
+	  || (tail -n 20 $(TOP_FLAT_DIR)/$*.log; false)
+
+$(TOP_OUT)/5_6_fix.odb: $(TOP_OUT)/5_6_fix.hash $(TOP_OUT)/5_6_hold.odb $(TOP_OUT)/5_6_hold.spef
+	$(MAKE) --no-print-directory -j$(TOP_FLAT_JOBS) $(TOP_FLAT_LISTS)
+	$(call top_run,FLOW_FLAT_FROM=5_6_hold FLOW_FLAT_LISTS="$(abspath $(TOP_FLAT_LISTS))" \
+	  FLAT_LIST_MARGIN=$(TOP_FLAT_MARGIN) openroad -no_init -exit flow/top_flat.tcl,5_6_fix)
 
 $(TOP_OUT)/6_final.odb: $(TOP_OUT)/6_final.hash $(TOP_OUT)/5_6_fix.odb
 	$(call top_openroad,finish,6_final)

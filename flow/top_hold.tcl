@@ -24,7 +24,7 @@
 # until the path's hold slack at FF has gained its deficit. The two
 # flavours share their footprint and pins, so nothing moves and no wire
 # changes. FLOW_HOLD_FROM names the database (with its .spef); the result
-# is 5_6_fix.odb.
+# is 5_6_hold.odb, with its netlist for flat timing's lists (top_flat.tcl).
 source $::env(FLOW_ROOT)/flow/level.tcl
 
 set hold_list_margin 3.0
@@ -230,12 +230,13 @@ dict for {endpoint entry} $deficits {
 proc ns {value} {
   return [format %.3f [expr {$value / [sta::time_sta_ui 1e-9]}]]
 }
-set report [open $out/5_6_fix.rpt w]
+set report [open $out/5_6_hold.rpt w]
 puts $report "input hold paths   [dict size $deficits] under $hold_list_margin ps at FF or TT as sign-off reads them"
 puts $report "cells swapped      [llength $swapped] to another flavour ([join $swapped {, }])"
 puts $report "short of the deficit [llength $short] [join $short {; }]"
 puts $report "after              setup [ns [sta::worst_slack -corner ss -max]] ns (ss), hold [ns [sta::worst_slack -corner ff -min]] ns (ff), flow's reading"
 close $report
-puts [exec cat $out/5_6_fix.rpt]
+puts [exec cat $out/5_6_hold.rpt]
 
-write_db $out/5_6_fix.odb
+write_db $out/5_6_hold.odb
+write_verilog $out/5_6_hold.v

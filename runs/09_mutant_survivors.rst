@@ -133,3 +133,126 @@ Not run or not checked
 - The unit bench covers the update bus only. Slice and refill stay with
   the top-level bench.
 - The top's mutants were not run again. Its configuration is unchanged.
+
+Top-level survivors
+-------------------
+
+The top's mutant check passes at its bar, with 30 of 30 caught in the draw
+over all modules and 18 of 20 in the control draw (90% against 70%). Two
+control mutants survive, in both revisions::
+
+    survivor 103 (control): rtl/tile/tile_jacobi.sv:121: 'stream_valid[3]' stuck at 1, in the logic of u_tile1.u_jacobi.fresh_valid
+    survivor 110 (control): rtl/tile/tile_jacobi.sv:121: 'stream_plane[3] != 5'd24' stuck at 1, in the logic of u_tile1.u_jacobi.fresh_valid
+
+In the Jacobi engine, ``fresh_valid`` marks a bank word of planes 0 to 23 as
+it arrives. It enables the writes of both register files and, in column
+``x = 7``, the edge sends to both neighbours. Neither mutant changes a
+stored word, a refill word or the cycle of any ``ctl_done``, so nothing
+differs at the top's ports and we added no test.
+
+Mutant 103 holds ``fresh_valid`` high while the engine is idle. The stream
+position then rests at slot 0 (plane 25 after an iteration, plane 0 after a
+reset), so both register files take a stale word at address 0 in each idle
+cycle and in the fill cycles after ITERATE. Slot 0 is in column 0, so no
+edge beat is added. Splat reads only the words that its bitmap marks,
+normalize drains nothing of plane 0, and an iteration rewrites address 0
+with the first vertex of plane 0 before any read whose result is kept. Only
+the register files' power changes.
+
+Mutant 110 keeps ``fresh_valid`` high through plane 24, the 64 cycles that
+only drain the centre delay line. The register files take 64 stale words,
+and tile 1 sends a 25th column of 8 beats to each neighbour. The stale
+words are overwritten early in the next iteration before they are used.
+The one stale value that reaches a lane, the older plane's solution at
+centre plane 0, is masked by ``neighbour_valid``. The neighbours take the
+extra column after their last use of the plane 23 column, with the same
+margin as in any other plane, and the next ITERATE clears their receive
+pointers. The tiles run in lockstep whatever the frame (Urchin-BGS
+specification, Jacobi iterations), so no geometry, ``lambda`` or iteration
+count moves these margins. At the tile's own ports the 25th column is
+visible, and the tile testbench flags a valid outside the column beats, but
+that bench cannot serve the top's run.
+
+We first ran the ``edges`` test of the mutant bench that the last top run
+built, from a checkout of the same commit, with ``+signoff_mutant=103``,
+with ``110`` and with neither. All three printed ``BENCH PASS`` with the
+same frame lines::
+
+    frame 0: 2 x 2 cells, 1 iterations, splat edges 69..3140, slice 6626..11391, gap 3486, latency 11..11, refill 78..78
+    frame 1: 2 x 2 cells, 1 iterations, splat edges 11473..15560, slice 19046..25059, gap 3486, latency 11..22, refill 78..78
+
+We then planted each mutant in tile 1 of a scratch copy of the RTL
+and traced, with their cycles, every bank write of the four tiles, every
+``ctl_done``, every refill word and the core resets, together with the
+edge beats received and the edge words used. The traces with and without
+the mutant were compared on five tests of the top-level testbench. The
+``resets`` run includes a core reset in the iteration phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - bank writes, four tiles
+     - ``ctl_done`` pulses
+     - 103, cycles with an extra write
+     - 110, cycles with an extra write
+     - 110, extra beats at tile 0 and at tile 2
+     - trace lines that differ
+   * - ``edges``
+     - 36,908
+     - 32
+     - 21,916
+     - 128
+     - 16
+     - 0
+   * - ``defaults``
+     - 61,484
+     - 48
+     - 102,136
+     - 512
+     - 64
+     - 0
+   * - ``geometry +seed=3``
+     - 159,788
+     - 112
+     - 285,599
+     - 1,152
+     - 144
+     - 0
+   * - ``resets +seed=5``
+     - 898,860
+     - 592
+     - 477,057
+     - 3,072
+     - 384
+     - 0
+   * - ``core_reset +seed=6``
+     - 749,612
+     - 496
+     - 428,402
+     - 2,560
+     - 320
+     - 0
+
+Every traced run passed, with and without either mutant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - test that kills it, or why it stays
+   * - top 103, ``stream_valid[3]`` stuck at 1 in ``fresh_valid``
+     - Stays. It writes only address 0 of the register files while the
+       engine is idle, and the next command rewrites that word before a
+       read whose result is kept.
+   * - top 110, ``stream_plane[3] != 5'd24`` stuck at 1 in ``fresh_valid``
+     - Stays. Its register-file words and its extra edge column arrive after
+       the last use of what they replace, and the one stale value that
+       reaches a lane is masked.
+
+The full top mutant check was not run again, because it takes over an
+hour, and its figures above are those of the last run. The traces cover
+the base revision with one lane. The round revision, which differs only in
+the normalizer, and two lanes were not traced, and neither were the other
+seven tests of the top-level testbench, in which the sign-off run also
+found no failure for either mutant.

@@ -18,7 +18,7 @@ pins on the east and west edges.
 
 ## Status
 
-**Every level of both revisions gives SIGNOFF PASS on record; flat timing, an own check, still misses by under 3 ps, and the release run from a clean checkout has not been made.** Both partitions and the round tile give SIGNOFF PASS, and so do both hierarchies on the top of `4b19f2a`: `urchin_bgs` (29 passed, `drc` and `levels` included) and `urchin_bgs` with `-D rev=round` (29 passed). The partitions' figures come from the fix-stage pass
+**Every level of both revisions gives SIGNOFF PASS on record; flat timing, an own check, still misses one hold path by 0.4 ps in the round hierarchy, and the release run from a clean checkout has not been made.** Both partitions and the round tile give SIGNOFF PASS, and so do both hierarchies on the top of `4b19f2a`: `urchin_bgs` (29 passed, `drc` and `levels` included) and `urchin_bgs` with `-D rev=round` (29 passed). The partitions' figures come from the fix-stage pass
 (`runs/10_fix_stage.rst`): the tile and the unit built with the scripts and
 RTL of commit `517ef90`, each judged by a full `signoff run --record`. The
 top's come from this pass (`runs/11_top_closure.rst`): built by `make
@@ -59,8 +59,10 @@ every limit of the late change, and the round tile gives SIGNOFF PASS (29
 checks, `frozen` included). The round hierarchy is the same top and unit
 with the round tile's views, GDS and record. On the final top, both hierarchies pass scan shift (12 chains, 1,018 top flops) and reset X; the top passes its floorplan check, channel overflow (no congested gcell) and SLVT share (5.77%). Flat timing, every mode and corner: base func SS setup -3 ps (2 endpoints, `slice_out_ready` into the east FIFO, timed against the flat mean, whose reference register lies inside the unit), hold met; round func SS setup and FF hold each under 0.5 ps short on one endpoint; shift met in both.
 
-Open: the flat-timing setup miss of 3 ps on `slice_out_ready` against the flat mean, and the round hierarchy's hold miss under 0.5 ps on `scan_in[2]` at FF; the release (`make signoff` from a clean checkout). The tile's four remaining mutant survivors stay with their
-reasons (`runs/09_mutant_survivors.rst`). The top's own mutant run leaves two survivors in the tile's Jacobi stream (103 and 110, both on `u_jacobi.fresh_valid`, in the control class) in both revisions; the check passes at its bar, and no test for them has been written yet.
+Since then the top's last fix stage also reads the port paths as flat timing does (`flow/top_flat.tcl`, `runs/12_flat_port_paths.rst`): two east-edge registers went to SLVT, and flat timing of that top meets every mode and corner in base (func SS setup +0.5 ps) and all but one hold path in round (`scan_in[2]` at FF, -0.4 ps). Its sign-off runs had not finished at this commit, so the verdicts above are those of the top of `4b19f2a`.
+
+Open: the round hierarchy's flat hold miss of 0.4 ps on `scan_in[2]` at FF; the sign-off runs of the top with the flat fix stage; the release (`make signoff` from a clean checkout). The tile's four remaining mutant survivors stay with their
+reasons (`runs/09_mutant_survivors.rst`). The top's own mutant run leaves two survivors in the tile's Jacobi stream (103 and 110, both on `u_jacobi.fresh_valid`, in the control class) in both revisions; the check passes at its bar, and traces of five top-level tests show that neither changes a stored word, a refill word or a `ctl_done` (`runs/09_mutant_survivors.rst`, Top-level survivors).
 
 The specification shares the 3% IR-drop limit as 0.8% inside a partition
 and 2.2% in the top. The sign-off adds `power.macro_mw` to each SRAM's own
@@ -108,13 +110,12 @@ pin rest on the macros' typical-only views and are estimates.
 | IR drop | 0.8% in a partition, 2.2% at the top | tile 0.68%, unit 0.60%, both with the added macro power, so overestimates; top 1.78% on VDD and 2.06% on VSS, fed at the bumps (both revisions' runs of this pass) | signoff `ir` |
 | LVS | clean | tile and unit clean (fix-stage pass), top clean (both revisions' runs of this pass) | signoff `lvs` |
 | DRC | clean | tile and unit clean (fix-stage pass, on the windows that the command draws); top clean in both revisions (354 of 1,770 windows each) | signoff `drc` |
-| flat timing | every mode and corner | base: func SS setup -3 ps (2 endpoints), hold met; round: under 0.5 ps short on one endpoint each at func SS setup and FF hold; shift met | `make flat-timing`, this pass |
+| flat timing | every mode and corner | top of `4b19f2a`: base func SS setup -3 ps (2 endpoints), round under 0.5 ps short at func SS setup and FF hold; with the flat fix stage: base met everywhere (func SS setup +0.5 ps), round met but for func FF hold on `scan_in[2]`, -0.4 ps; shift met | `make flat-timing`, `runs/12_flat_port_paths.rst` |
 
-Open items: flat timing's 3 ps setup miss on `slice_out_ready` against
-the flat mean and the round hierarchy's hold miss under 0.5 ps (an own
-check's misses, so `signoff/pending`, which takes only the command's
-checks, does not list them); the release run from a clean checkout; tests
-for the top's two mutant survivors; a tile-level bench that can see
+Open items: flat timing's hold miss of 0.4 ps in the round hierarchy (an
+own check's miss, so `signoff/pending`, which takes only the command's
+checks, does not list it); the release run from a clean checkout; a
+tile-level bench that can see
 clock-gate enables, which would kill the tile's remaining mutant survivors.
 
 `LANES` is 1: its placed tile count is the nearer to the estimate.
