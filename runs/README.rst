@@ -229,17 +229,28 @@ aside.
      - not recorded
      - 6,693 (at the tree)
      - 10_fix_stage.rst
-   * - top, final partition views, final (``4b19f2a``); sign-off runs unfinished
+   * - top, final partition views, final (``4b19f2a``); signoff PASS in both revisions
      - urchin_bgs
      - final
      - +0.002 (sign-off's timing reports: +0.018)
      - 0.000
      - +0.019 / +0.008 (sign-off's: +0.0054 / +0.0008)
      - none in its channels
-     - 0 router markers; sign-off ``drc`` not reached
+     - 0 router markers, DRC clean (354 windows)
      - 991.1 (own cells)
      - 6,746
      - 11_top_closure.rst
+   * - top with the flat fix stage, final (``393747b``)
+     - urchin_bgs
+     - final
+     - +0.005
+     - 0.000
+     - +0.019 / +0.008
+     - none in its channels
+     - 0 router markers (no wire changed)
+     - 991.1 (own cells)
+     - 6,746
+     - 12_flat_port_paths.rst
    * - revision round, ECO on the final base tile, signoff PASS
      - bgs_tile_round
      - final
