@@ -121,3 +121,14 @@ Not closed
   by its model, pass it.
 - The read pointer's setup in flat timing is met by 0.5 ps, short of the
   stage's 2 ps margin.
+
+Sign-off
+--------
+
+``signoff run signoff/urchin_bgs.toml -j 7 --record`` on this top, beside
+the round revision's run and a CI trial: **SIGNOFF PASS urchin_bgs-base:
+29 passed**, setup +21.3 ps at SS (+18.0 ps on the top of ``4b19f2a``),
+hold +0.8 ps at FF, ``drc`` on 354 of 1,770 windows in 6,669 s. The own
+checks on this top passed in both hierarchies: scan shift (12 chains),
+reset X (RTL and final netlists), SLVT share 5.80%, the top's floorplan
+and channel checks.

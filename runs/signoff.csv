@@ -76,7 +76,7 @@ urchin_bgs-base,hold_slack_ns,0.000782
 urchin_bgs-base,max_delays_ns,24
 urchin_bgs-base,period_ns,1
 urchin_bgs-base,power_mw,206.983
-urchin_bgs-base,setup_slack_ns,0.018041
+urchin_bgs-base,setup_slack_ns,0.021276
 urchin_bgs-base,slice_row_overhead_cycles,70.5833
 urchin_bgs-base,splat_row_overhead_cycles,0
 urchin_bgs-base,synth_cells,3355

@@ -59,9 +59,9 @@ every limit of the late change, and the round tile gives SIGNOFF PASS (29
 checks, `frozen` included). The round hierarchy is the same top and unit
 with the round tile's views, GDS and record. On the final top, both hierarchies pass scan shift (12 chains, 1,018 top flops) and reset X; the top passes its floorplan check, channel overflow (no congested gcell) and SLVT share (5.77%). Flat timing, every mode and corner: base func SS setup -3 ps (2 endpoints, `slice_out_ready` into the east FIFO, timed against the flat mean, whose reference register lies inside the unit), hold met; round func SS setup and FF hold each under 0.5 ps short on one endpoint; shift met in both.
 
-Since then the top's last fix stage also reads the port paths as flat timing does (`flow/top_flat.tcl`, `runs/12_flat_port_paths.rst`): two east-edge registers went to SLVT, and flat timing of that top meets every mode and corner in base (func SS setup +0.5 ps) and all but one hold path in round (`scan_in[2]` at FF, -0.4 ps). Its sign-off runs had not finished at this commit, so the verdicts above are those of the top of `4b19f2a`.
+Since then the top's last fix stage also reads the port paths as flat timing does (`flow/top_flat.tcl`, `runs/12_flat_port_paths.rst`): two east-edge registers went to SLVT, and flat timing of that top meets every mode and corner in base (func SS setup +0.5 ps) and all but one hold path in round (`scan_in[2]` at FF, -0.4 ps). On that top (built at `393747b`) the base hierarchy again gives SIGNOFF PASS (29 passed, setup +21.3 ps at SS, hold +0.8 ps at FF, `drc` on 354 windows); the round hierarchy's run had not finished at this commit.
 
-Open: the round hierarchy's flat hold miss of 0.4 ps on `scan_in[2]` at FF; the sign-off runs of the top with the flat fix stage; the release (`make signoff` from a clean checkout). The tile's four remaining mutant survivors stay with their
+Open: the round hierarchy's flat hold miss of 0.4 ps on `scan_in[2]` at FF; the round hierarchy's sign-off run of the top with the flat fix stage; the release (`make signoff` from a clean checkout). The tile's four remaining mutant survivors stay with their
 reasons (`runs/09_mutant_survivors.rst`). The top's own mutant run leaves two survivors in the tile's Jacobi stream (103 and 110, both on `u_jacobi.fresh_valid`, in the control class) in both revisions; the check passes at its bar, and traces of five top-level tests show that neither changes a stored word, a refill word or a `ctl_done` (`runs/09_mutant_survivors.rst`, Top-level survivors).
 
 The specification shares the 3% IR-drop limit as 0.8% inside a partition
