@@ -132,3 +132,19 @@ hold +0.8 ps at FF, ``drc`` on 354 of 1,770 windows in 6,669 s. The own
 checks on this top passed in both hierarchies: scan shift (12 chains),
 reset X (RTL and final netlists), SLVT share 5.80%, the top's floorplan
 and channel checks.
+
+The round revision's full run on this top, started beside the base run
+and a CI trial, was stopped by the kernel for lack of memory (13.4 GB of
+its own) after 21 checks, all passed, and the session had no time for
+another full run. A second run without ``drc``, ``mutants``,
+``coverage`` and ``bench`` (``--only``, into a scratch folder, not
+recorded) passed its 24 checks, ``slack`` (setup +21.3 ps, hold +0.8 ps),
+``ir``, ``routing``, ``lvs``, ``rtl``, ``gatesim`` and ``levels`` among
+them. Its ``goals`` check passed the die-area goal and stopped with an
+error on the four bench goals, whose figures only the bench measures, so
+a third run (``--only bench,goals``) passed the bench (16 of 16) and those
+four goals and erred on the die area in turn. Each goal passed in one of
+the two runs, but neither run is a verdict. The two threshold
+swaps change no wire and no shape outside their cells' threshold layers,
+and the base run's ``drc`` passed on this top's layout, but the round
+verdict on record stays that of the top of ``4b19f2a``.

@@ -21,18 +21,19 @@ pins on the east and west edges.
 **Every level of both revisions gives SIGNOFF PASS on record; flat timing, an own check, still misses one hold path by 0.4 ps in the round hierarchy, and the release run from a clean checkout has not been made.** Both partitions and the round tile give SIGNOFF PASS, and so do both hierarchies on the top of `4b19f2a`: `urchin_bgs` (29 passed, `drc` and `levels` included) and `urchin_bgs` with `-D rev=round` (29 passed). The partitions' figures come from the fix-stage pass
 (`runs/10_fix_stage.rst`): the tile and the unit built with the scripts and
 RTL of commit `517ef90`, each judged by a full `signoff run --record`. The
-top's come from this pass (`runs/11_top_closure.rst`): built by `make
-top-final` at commit `4b19f2a` on the partitions' final views, and judged in
-both revisions (`signoff run signoff/urchin_bgs.toml --record`, and with
-`-D rev=round`).
+top's come from the last two passes (`runs/11_top_closure.rst`,
+`runs/12_flat_port_paths.rst`): built by `make top-final` at commit
+`4b19f2a` on the partitions' final views and judged in both revisions
+(`signoff run signoff/urchin_bgs.toml --record`, and with `-D rev=round`),
+then rebuilt at `393747b` with the flat fix stage and judged in base.
 
 | level | cells | setup WNS SS | hold WNS FF | verdict | misses on the pending list |
 |---|---|---|---|---|---|
 | `bgs_tile` | 30,989 | +6 ps | +6 ps | PASS (28 passed) | none |
 | `bgs_splat_slice` | 17,282 | +3.7 ps | +2.1 ps | PASS (28 passed) | none |
-| `urchin_bgs` | 6,746 own | +18 ps | +0.8 ps | PASS (29 passed; `levels` reads the base tile's and the unit's runs) | none |
+| `urchin_bgs` (top built at `393747b`, with the flat fix stage) | 6,746 own | +21 ps | +0.8 ps | PASS (29 passed; `levels` reads the base tile's and the unit's runs; the top of `4b19f2a` also passed, with +18 ps) | none |
 | `bgs_tile_round` (revision round, ECO on the final base tile) | 31,019 | +5.6 ps | +6.0 ps | PASS (29 passed) | none |
-| `urchin_bgs`, revision round | 6,746 own | +18 ps | +0.8 ps | PASS (29 passed; `levels` reads the round tile's and the unit's runs) | none |
+| `urchin_bgs`, revision round (top of `4b19f2a`) | 6,746 own | +18 ps | +0.8 ps | PASS (29 passed; `levels` reads the round tile's and the unit's runs) | none |
 
 Closed in this pass, at the top: port skew (55 ps in the second pass; now
 the port registers lie within 17 ps of their clock's mean on the flow's
@@ -41,8 +42,8 @@ extraction), setup on the east edge's inputs (-24 ps in the second pass,
 router markers that the diagnostic run's routed repair left, and the
 inputs' hold at FF that sign-off reads differently from the flow (-4.9 ps
 on this pass's first full run). The top's configuration now reads each
-partition's run through a `report` entry, for `levels`, which no run has
-reached yet. The top's flow gained: a balance of
+partition's run through a `report` entry, for `levels`, which passes in
+both revisions. The top's flow gained: a balance of
 `fabric_clk`'s own tree and a check of its port registers as one group per
 clock at the tree stage; 2 ps instead of 10 of hold on the placement
 estimates, since the tree stage's hold buffers sat on `slice_in_valid`'s
@@ -59,9 +60,9 @@ every limit of the late change, and the round tile gives SIGNOFF PASS (29
 checks, `frozen` included). The round hierarchy is the same top and unit
 with the round tile's views, GDS and record. On the final top, both hierarchies pass scan shift (12 chains, 1,018 top flops) and reset X; the top passes its floorplan check, channel overflow (no congested gcell) and SLVT share (5.77%). Flat timing, every mode and corner: base func SS setup -3 ps (2 endpoints, `slice_out_ready` into the east FIFO, timed against the flat mean, whose reference register lies inside the unit), hold met; round func SS setup and FF hold each under 0.5 ps short on one endpoint; shift met in both.
 
-Since then the top's last fix stage also reads the port paths as flat timing does (`flow/top_flat.tcl`, `runs/12_flat_port_paths.rst`): two east-edge registers went to SLVT, and flat timing of that top meets every mode and corner in base (func SS setup +0.5 ps) and all but one hold path in round (`scan_in[2]` at FF, -0.4 ps). On that top (built at `393747b`) the base hierarchy again gives SIGNOFF PASS (29 passed, setup +21.3 ps at SS, hold +0.8 ps at FF, `drc` on 354 windows); the round hierarchy's run had not finished at this commit.
+Since then the top's last fix stage also reads the port paths as flat timing does (`flow/top_flat.tcl`, `runs/12_flat_port_paths.rst`): two east-edge registers went to SLVT, and flat timing of that top meets every mode and corner in base (func SS setup +0.5 ps) and all but one hold path in round (`scan_in[2]` at FF, -0.4 ps). On that top (built at `393747b`) the base hierarchy again gives SIGNOFF PASS (29 passed, setup +21.3 ps at SS, hold +0.8 ps at FF, `drc` on 354 windows); the round hierarchy's full run on it was stopped by the kernel for lack of memory beside the base run, and two partial runs (`--only`, not recorded) passed every check they ran but `drc`, `mutants` and `coverage`, which they left out (`runs/12_flat_port_paths.rst`), so the round verdict on record remains that of the top of `4b19f2a`, which differs by the two threshold swaps.
 
-Open: the round hierarchy's flat hold miss of 0.4 ps on `scan_in[2]` at FF; the round hierarchy's sign-off run of the top with the flat fix stage; the release (`make signoff` from a clean checkout). The tile's four remaining mutant survivors stay with their
+Open: the round hierarchy's flat hold miss of 0.4 ps on `scan_in[2]` at FF; a full round run on the top with the flat fix stage; the release (`make signoff` from a clean checkout; one was started at `9f4ff86` in a build folder of its own and had reached the partitions' detailed route when this session ended). The tile's four remaining mutant survivors stay with their
 reasons (`runs/09_mutant_survivors.rst`). The top's own mutant run leaves two survivors in the tile's Jacobi stream (103 and 110, both on `u_jacobi.fresh_valid`, in the control class) in both revisions; the check passes at its bar, and traces of five top-level tests show that neither changes a stored word, a refill word or a `ctl_done` (`runs/09_mutant_survivors.rst`, Top-level survivors).
 
 The specification shares the 3% IR-drop limit as 0.8% inside a partition
