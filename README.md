@@ -83,13 +83,14 @@ solution never exceeds 16,368, and saturation needs 16,376.
 Figures below name their run. The sign-off figures are the full `signoff
 run --record` of each level (the rows in `runs/signoff.csv`): the tile's,
 the unit's and the round tile's on the final databases of the flow at
-commit `517ef90`; the top's from the runs of this pass on the top of
-`4b19f2a`, in both revisions. Figures that pass through an SRAM
+commit `517ef90`; the top's from the runs on the top of `4b19f2a` (both
+revisions; round's rows in `runs/signoff.csv`) and on the top built at
+`393747b` (base; base's rows). Figures that pass through an SRAM
 pin rest on the macros' typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | tile setup +6 ps, hold +6 ps; unit setup +3.7 ps, hold +2.1 ps at FF; top setup +18 ps at SS, hold +0.8 ps at FF (both revisions) | signoff `slack` |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | tile setup +6 ps, hold +6 ps; unit setup +3.7 ps, hold +2.1 ps at FF; top setup +21 ps at SS, hold +0.8 ps at FF (base, top of `393747b`; round on the top of `4b19f2a`: +18 ps, +0.8 ps) | signoff `slack` |
 | fabric clock | 500 MHz, asynchronous | top met (this pass) | signoff `slack` |
 | iteration time | about 1,600 cycles (goal at most 1,700) | 1,619 cycles | bench `+test=workload` |
 | slice latency | at most 13 cycles | 11 cycles, fixed | bench `+test=workload` |
