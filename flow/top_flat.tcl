@@ -52,13 +52,13 @@ eval $definition
 set margin $::env(FLAT_LIST_MARGIN)
 set hold_keep 5.0
 set setup_keep 10.0
-# Delay buffers are off (delay_cells_max 0): on the top of 4b19f2a one
-# BUFx2 on scan_in[2]'s net, placed either beside u_tile1's pin or beside
-# the port's input buffer, made the router report 68 markers (41 M1 and
-# 27 M2 metal spacing) after its first pass and still 68 well into its
-# second, at about 20 minutes a pass; the stage's earlier rounds routed
-# their edits with none. The markers' places were not read, since the
-# router writes its report only when it ends.
+# Delay buffers are off (delay_cells_max 0). On the top of 4b19f2a the
+# ECO route that they need reported 68 markers (41 M1 and 27 M2 metal
+# spacing) after its first pass and still 68 well into its second, at
+# about 20 minutes a pass, both with one BUFx2 on scan_in[2]'s net and
+# with no edit at all, while the earlier rounds routed their edits with
+# none. The markers' places were not read, since the router writes its
+# report only when it ends.
 set delay_cell BUFx2_ASAP7_75t_R
 set delay_cells_max 0
 set source_stage $::env(FLOW_FLAT_FROM)

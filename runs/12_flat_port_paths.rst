@@ -72,8 +72,14 @@ hold with 227 ps of setup left, but both times the router reported 68
 markers after its first pass (41 M1 and 27 M2 metal spacing), still 68 well
 into its second, at about 20 minutes a pass. The stage's earlier rounds
 routed their edits with none. We stopped both runs, so the router never
-wrote its report and the markers' places were not read. The delay cells
-are now off (``delay_cells_max 0``), and the hold path is left short.
+wrote its report and the markers' places were not read. A scratch run of
+the same steps on ``5_6_hold`` with no edit at all (fillers removed,
+incremental global route, detailed route) reported the same counts at the
+same points of its first pass (34 at 50%, 65 at 70%, 68 at the end), so
+the markers do not come from the buffer but from routing this database
+again, which the earlier rounds did not meet. That run was stopped in its
+second pass as well. The delay cells are now off (``delay_cells_max 0``),
+and the hold path is left short.
 
 Results
 -------
@@ -115,7 +121,8 @@ Not closed
 - Round, flat timing, func FF hold: ``scan_in[2]`` into ``u_tile1``'s scan
   chain, -0.4 ps. Three attempts have not closed it: the last pass's
   threshold swap of the input buffer to RVT, and the delay buffer in two
-  places, which the router did not route clean. Its cause is the flat
+  places, whose ECO route left 68 markers that the same route with no
+  edit leaves too. Its cause is the flat
   reference, a ``u_tile1`` Jacobi register 68 ps before the capture
   register at FF. The top's own timing and sign-off, which read the tile
   by its model, pass it.
