@@ -62,7 +62,7 @@ with the round tile's views, GDS and record. On the final top, both hierarchies 
 
 Since then the top's last fix stage also reads the port paths as flat timing does (`flow/top_flat.tcl`, `runs/12_flat_port_paths.rst`): two east-edge registers went to SLVT, and flat timing of that top meets every mode and corner in base (func SS setup +0.5 ps) and all but one hold path in round (`scan_in[2]` at FF, -0.4 ps). On that top (built at `393747b`) the base hierarchy again gives SIGNOFF PASS (29 passed, setup +21.3 ps at SS, hold +0.8 ps at FF, `drc` on 354 windows); the round hierarchy's full run on it was stopped by the kernel for lack of memory beside the base run, and two partial runs (`--only`, not recorded) passed every check they ran but `drc`, `mutants` and `coverage`, which they left out (`runs/12_flat_port_paths.rst`), so the round verdict on record remains that of the top of `4b19f2a`, which differs by the two threshold swaps.
 
-Open: the round hierarchy's flat hold miss of 0.4 ps on `scan_in[2]` at FF; a full round run on the top with the flat fix stage; the release (`make signoff` from a clean checkout; one was started at `9f4ff86` in a build folder of its own and had reached the partitions' detailed route when this session ended). The tile's four remaining mutant survivors stay with their
+Open: the round hierarchy's flat hold miss of 0.4 ps on `scan_in[2]` at FF; a full round run on the top with the flat fix stage; the release (`make signoff` from a clean checkout; one was started at `9f4ff86` in a build folder of its own and had routed both partitions and was in their routed repair when this session ended). The tile's four remaining mutant survivors stay with their
 reasons (`runs/09_mutant_survivors.rst`). The top's own mutant run leaves two survivors in the tile's Jacobi stream (103 and 110, both on `u_jacobi.fresh_valid`, in the control class) in both revisions; the check passes at its bar, and traces of five top-level tests show that neither changes a stored word, a refill word or a `ctl_done` (`runs/09_mutant_survivors.rst`, Top-level survivors).
 
 The specification shares the 3% IR-drop limit as 0.8% inside a partition
