@@ -9,11 +9,13 @@
 #   make check-channels-selftest LEVEL=...  the same on a planted marker
 
 LEVELS := bgs_tile bgs_splat_slice urchin_bgs
-# runs in order, partitions before the top that reads their records; a
+# the partitions first, then the top, which reads their records; a
 # suffix after the colon is the configuration's rev
-SIGNOFF_RUNS := bgs_tile bgs_splat_slice bgs_tile_round urchin_bgs urchin_bgs:round
+SIGNOFF_PARTITION_RUNS := bgs_tile bgs_splat_slice bgs_tile_round
+SIGNOFF_TOP_RUNS := urchin_bgs urchin_bgs:round
 SIGNOFF_LOGS := bgs_tile bgs_splat_slice bgs_tile_round urchin_bgs urchin_bgs_round
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 12
+SIGNOFF_PARTITION_CORES ?= 5
 
 .PHONY: signoff signoff-flow signoff-run signoff-checks check-channels check-channels-selftest
 
@@ -40,24 +42,31 @@ check-channels-selftest:
 
 # the flow to GDS, partitions first, with their views for the top, the
 # round tile from the base tile, and the hand-off views of both revisions,
-# which the top's sign-off reads
+# which the top's sign-off reads. The tile (then the round tile) and the
+# unit build side by side, on the thread counts set for that.
 signoff-flow:
-	$(MAKE) final views LEVEL=bgs_tile
-	$(MAKE) eco-round
-	$(MAKE) final views LEVEL=bgs_splat_slice
+	status=0; \
+	( $(MAKE) final views LEVEL=bgs_tile && $(MAKE) eco-round ) & tile=$$!; \
+	$(MAKE) final views LEVEL=bgs_splat_slice || status=1; \
+	wait $$tile || status=1; \
+	test $$status -eq 0
 	$(MAKE) top-final
 	$(MAKE) handoff
 
 # The command's verdict is recorded for each level and mode. OPEN and FAIL
-# leave the rest of the run going, and the summary below reports them.
+# leave the rest of the run going, and the summary below reports them. The
+# three partition runs go side by side on SIGNOFF_PARTITION_CORES each; the
+# top's two runs follow one after the other on SIGNOFF_CORES, since two of
+# them together with anything else have run out of memory.
+signoff_one = config=$${run%%:*}; rev=$${run\#$$config}; rev=$${rev\#:}; \
+  log=build/signoff/$$config$${rev:+_$$rev}.log; \
+  signoff run signoff/$$config.toml -j $(1) $${rev:+-D rev=$$rev} > $$log 2>&1; \
+  tail -n 1 $$log
+
 signoff-run: signoff-flow
 	mkdir -p build/signoff
-	for run in $(SIGNOFF_RUNS); do \
-	  config=$${run%%:*}; rev=$${run#$$config}; rev=$${rev#:}; \
-	  log=build/signoff/$$config$${rev:+_$$rev}.log; \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $${rev:+-D rev=$$rev} > $$log 2>&1; \
-	  tail -n 1 $$log; \
-	done
+	for run in $(SIGNOFF_PARTITION_RUNS); do ( $(call signoff_one,$(SIGNOFF_PARTITION_CORES)) ) & done; wait
+	for run in $(SIGNOFF_TOP_RUNS); do $(call signoff_one,$(SIGNOFF_CORES)); done
 
 signoff-checks: signoff-flow
 	status=0; \
