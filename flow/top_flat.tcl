@@ -26,7 +26,7 @@
 #     SS; last, delay buffers ahead of the path's last pin in the top (a
 #     partition's input pin or the endpoint register's data pin), placed
 #     beside that pin's driver, while that pin keeps setup_keep ps of
-#     setup (off, see delay_cells_max).
+#     setup (at most delay_cells_max a path).
 # Swaps share footprint and pins, so nothing moves and no wire changes.
 # Inserted buffers are legalized with every other cell locked, and only
 # their nets are routed again.
@@ -52,15 +52,15 @@ eval $definition
 set margin $::env(FLAT_LIST_MARGIN)
 set hold_keep 5.0
 set setup_keep 10.0
-# Delay buffers are off (delay_cells_max 0). On the top of 4b19f2a the
-# ECO route that they need reported 68 markers (41 M1 and 27 M2 metal
-# spacing) after its first pass and still 68 well into its second, at
-# about 20 minutes a pass, both with one BUFx2 on scan_in[2]'s net and
-# with no edit at all, while the earlier rounds routed their edits with
-# none. The markers' places were not read, since the router writes its
-# report only when it ends.
+# At most two delay buffers a path. The ECO route that they need takes the
+# top's usual passes (route_end_iteration): on the top of 4b19f2a its first
+# pass reported 68 markers (41 M1 and 27 M2 metal spacing) with one BUFx2
+# on scan_in[2]'s net and the same 68 with no edit at all, so they come
+# from routing this database again and are left to the later passes, as in
+# the routed repair's rounds (1,342 and 990 markers after their first
+# passes, none at the end).
 set delay_cell BUFx2_ASAP7_75t_R
-set delay_cells_max 0
+set delay_cells_max 2
 set source_stage $::env(FLOW_FLAT_FROM)
 set start_time [clock seconds]
 
