@@ -122,9 +122,12 @@ $(TOP_OUT)/5_6_flat/lists.hash: $(TOP_OUT)/5_6_hold.hash FORCE
 	@$(STAMP) $@ $< flow/top_flat_list.tcl flow/flat_timing.tcl flow/platform.tcl $(TOP_SDC) $(TOP_FLAT_PARTITION_FILES) \
 	  TOP_FLAT_MARGIN=$(TOP_FLAT_MARGIN)
 
-$(TOP_OUT)/5_6_fix.hash: $(TOP_OUT)/5_6_flat/lists.hash FORCE
+$(TOP_OUT)/5_6_flat.hash: $(TOP_OUT)/5_6_flat/lists.hash FORCE
 	@$(STAMP) $@ $< flow/top_flat.tcl flow/top_repair.tcl flow/reroute.tcl flow/extract.tcl $(TOP_BACKEND) \
 	  $(TOP_OPENROAD_COMMON) $(TOP_SDC)
+
+$(TOP_OUT)/5_6_fix.hash: $(TOP_OUT)/5_6_flat.hash FORCE
+	@$(STAMP) $@ $< flow/top_hold.tcl flow/extract.tcl $(TOP_BACKEND) $(TOP_OPENROAD_COMMON) $(TOP_SDC) $(LIB)/.unpacked_tt
 
 $(TOP_OUT)/6_final.hash: $(TOP_OUT)/5_6_fix.hash FORCE
 	@$(STAMP) $@ $< flow/finish.tcl $(TOP_BACKEND) flow/gds.py flow/image.py $(TOP_OPENROAD_COMMON) $(TOP_SDC) \
@@ -186,7 +189,7 @@ $(TOP_OUT)/5_6_hold.odb: $(TOP_OUT)/5_6_hold.hash $(TOP_OUT)/5_6_fix_round.odb $
 	$(foreach session,$(TOP_HOLD_SESSIONS),$(call top_run,FLOW_HOLD_FROM=5_6_fix_round \
 	  FLOW_HOLD_MODE=$(firstword $(subst _, ,$(session))) FLOW_HOLD_CORNER=$(lastword $(subst _, ,$(session))) \
 	  openroad -no_init -exit flow/top_hold.tcl,5_6_hold_$(session)) &&) true
-	$(call top_run,FLOW_HOLD_FROM=5_6_fix_round openroad -no_init -exit flow/top_hold.tcl,5_6_hold)
+	$(call top_run,FLOW_HOLD_FROM=5_6_fix_round FLOW_HOLD_TO=5_6_hold openroad -no_init -exit flow/top_hold.tcl,5_6_hold)
 
 $(TOP_OUT)/5_6_hold.spef: $(TOP_OUT)/5_6_hold.odb
 	$(call top_run,FLOW_DB=$(TOP_OUT)/5_6_hold.odb FLOW_SPEF=$@ openroad -no_init -exit flow/extract.tcl,5_6_hold_extract)
@@ -219,10 +222,28 @@ $(TOP_FLAT_DIR)/%.list: $(TOP_FLAT_DIR)/lists.hash $(TOP_OUT)/5_6_hold.odb $(TOP
 	  sta -no_init -no_splash -threads 1 -exit flow/top_flat_list.tcl > $(TOP_FLAT_DIR)/$*.log 2>&1 \
 	  || (tail -n 20 $(TOP_FLAT_DIR)/$*.log; false)
 
-$(TOP_OUT)/5_6_fix.odb: $(TOP_OUT)/5_6_fix.hash $(TOP_OUT)/5_6_hold.odb $(TOP_OUT)/5_6_hold.spef
+$(TOP_OUT)/5_6_flat.odb: $(TOP_OUT)/5_6_flat.hash $(TOP_OUT)/5_6_hold.odb $(TOP_OUT)/5_6_hold.spef
 	$(MAKE) --no-print-directory -j$(TOP_FLAT_JOBS) $(TOP_FLAT_LISTS)
 	$(call top_run,FLOW_FLAT_FROM=5_6_hold FLOW_FLAT_LISTS="$(abspath $(TOP_FLAT_LISTS))" \
-	  FLAT_LIST_MARGIN=$(TOP_FLAT_MARGIN) openroad -no_init -exit flow/top_flat.tcl,5_6_fix)
+	  FLAT_LIST_MARGIN=$(TOP_FLAT_MARGIN) openroad -no_init -exit flow/top_flat.tcl,5_6_flat)
+
+$(TOP_OUT)/5_6_flat.spef: $(TOP_OUT)/5_6_flat.odb
+	$(call top_run,FLOW_DB=$(TOP_OUT)/5_6_flat.odb FLOW_SPEF=$@ openroad -no_init -exit flow/extract.tcl,5_6_flat_extract)
+
+# The flat fix stage's route moves other wires and clock trunks as well as
+# its delay cells' nets: on the top of 037b2c3 the net of clkbuf_0_core_clk
+# was routed again, u_east_edge.pixels_left[7]'s clock arrived 2.2 ps later
+# at FF, and sign-off read hold from slice_in_valid at -1.3 ps, where it had
+# read +0.8 ps before that route. So the inputs' hold is read as sign-off
+# reads it once more on the routed result and mended by threshold swaps
+# alone, which change no wire (top_hold.tcl, with its step on the clock
+# pin's buffer). This is the top's last fix, 5_6_fix.
+$(TOP_OUT)/5_6_fix.odb: $(TOP_OUT)/5_6_fix.hash $(TOP_OUT)/5_6_flat.odb $(TOP_OUT)/5_6_flat.spef $(LIB)/.unpacked_tt
+	rm -f $(TOP_OUT)/5_6_flat_hold_*.txt
+	$(foreach session,$(TOP_HOLD_SESSIONS),$(call top_run,FLOW_HOLD_FROM=5_6_flat \
+	  FLOW_HOLD_MODE=$(firstword $(subst _, ,$(session))) FLOW_HOLD_CORNER=$(lastword $(subst _, ,$(session))) \
+	  openroad -no_init -exit flow/top_hold.tcl,5_6_fix_$(session)) &&) true
+	$(call top_run,FLOW_HOLD_FROM=5_6_flat FLOW_HOLD_TO=5_6_fix openroad -no_init -exit flow/top_hold.tcl,5_6_fix)
 
 $(TOP_OUT)/6_final.odb: $(TOP_OUT)/6_final.hash $(TOP_OUT)/5_6_fix.odb
 	$(call top_openroad,finish,6_final)

@@ -32,7 +32,8 @@
 # their nets are routed again.
 #
 # FLOW_FLAT_FROM names the database (with its .spef), FLOW_FLAT_LISTS the
-# lists; the result is 5_6_fix.odb.
+# lists; the result is 5_6_flat.odb, on which top_hold.tcl reads the inputs' hold
+# once more as 5_6_fix (see top.mk).
 source $::env(FLOW_ROOT)/flow/level.tcl
 source $root/flow/checks.tcl
 source $root/flow/reroute.tcl
@@ -343,15 +344,15 @@ if {[llength $insertions] > 0} {
   place_changed_cells $block $states
   lassign [unroute_changed_nets $block $states] changed touched
   global_route -end_incremental -allow_congestion
-  file delete -force $out/5_6_fix_drc.rpt
-  set violations [route_top_edit $block $out/5_6_fix.log $out/5_6_fix_drc.rpt $route_end_iteration]
+  file delete -force $out/5_6_flat_drc.rpt
+  set violations [route_top_edit $block $out/5_6_flat.log $out/5_6_flat_drc.rpt $route_end_iteration]
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
   check_level_supplies
 }
 
-set report [open $out/5_6_fix.rpt w]
+set report [open $out/5_6_flat.rpt w]
 puts $report "flat port paths    $listed listed under $margin ps, [dict size $entries] distinct ([llength $::env(FLOW_FLAT_LISTS)] lists)"
 foreach fix $fixes {
   puts $report "  $fix"
@@ -364,6 +365,6 @@ puts $report "before             setup [ns $before_setup] ns (ss), hold [ns $bef
 puts $report "after              setup [ns [sta::worst_slack -corner ss -max]] ns (ss), hold [ns [sta::worst_slack -corner ff -min]] ns (ff), flow's reading"
 puts $report "run time           [expr {[clock seconds] - $start_time}] s"
 close $report
-puts [exec cat $out/5_6_fix.rpt]
+puts [exec cat $out/5_6_flat.rpt]
 
-write_db $out/5_6_fix.odb
+write_db $out/5_6_flat.odb

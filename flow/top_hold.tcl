@@ -23,12 +23,28 @@
 # hold_setup_keep ps at SS, and last the endpoint register's flavour,
 # until the path's hold slack at FF has gained its deficit. The two
 # flavours share their footprint and pins, so nothing moves and no wire
-# changes. FLOW_HOLD_FROM names the database (with its .spef); the result
-# is 5_6_hold.odb, with its netlist for flat timing's lists (top_flat.tcl).
+# changes.
+#
+# Last, where a path is still short, the buffer that drives the endpoint
+# register's clock pin goes to a faster threshold (RVT to LVT, LVT to
+# SLVT), which clocks that register and the buffer's other registers a
+# little earlier, while every register under it keeps hold_setup_keep ps of
+# setup at its data pins and hold_keep ps of hold at its outputs. Its
+# footprint and pins stay too. Data-path cells that other paths share are
+# bound by those paths' setup: on the top of 037b2c3 sign-off read the hold
+# from slice_in_valid into u_east_edge.pixels_left[7] at -1.3 ps, and the
+# swaps that would mend it left flat timing 7 ps short of setup at SS on
+# pixels_left[4] through the same cells.
+#
+# FLOW_HOLD_FROM names the database (with its .spef) and FLOW_HOLD_TO the
+# result (.odb, .v and .rpt). The top runs it twice (top.mk): as 5_6_hold
+# ahead of flat timing's lists (top_flat.tcl), and as 5_6_fix on the flat
+# fix stage's routed result, since that route moves other wires too.
 source $::env(FLOW_ROOT)/flow/level.tcl
 
 set hold_list_margin 3.0
 set hold_setup_keep 5.0
+set hold_keep 5.0
 set from $::env(FLOW_HOLD_FROM)
 
 read_db $out/$from.odb
@@ -117,6 +133,7 @@ foreach corner {ss ff} {
   read_spef -corner $corner $out/$from.spef
 }
 set block [ord::get_db_block]
+set to $::env(FLOW_HOLD_TO)
 
 # worst deficit of each endpoint over both lists, with its path's cells
 set deficits [dict create]
@@ -152,6 +169,62 @@ proc output_setup {inst_name} {
     set least [expr {min($least, [get_property $pin slack_max])}]
   }
   return $least
+}
+
+# the buffer that drives a register's clock pin, if a buffer does
+proc clock_pin_buffer {flop_name} {
+  set clock_pins [get_pins -quiet $flop_name/CLK]
+  if {[llength $clock_pins] == 0} {
+    return ""
+  }
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $clock_pins] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  set cell [get_cells -of_objects $drivers]
+  if {![regexp {^BUF} [get_property $cell ref_name]]} {
+    return ""
+  }
+  return [get_full_name $cell]
+}
+
+# the registers that a clock buffer drives, or none if it drives anything
+# else (a clock gate, a buffer, a partition), which this step leaves alone
+proc buffer_registers {buffer_name} {
+  set registers {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $buffer_name/Y]] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+      return {}
+    }
+    lappend registers [get_full_name $cell]
+  }
+  return $registers
+}
+
+# least setup in ps at the registers' data pins (SS) and least hold at
+# their outputs (FF), in this session's reading
+proc register_margins {registers} {
+  set least_setup 1e9
+  set least_hold 1e9
+  foreach name $registers {
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+      if {[regexp {/CLK$} [get_full_name $pin]]} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF"} {
+        set least_setup [expr {min($least_setup, $slack)}]
+      }
+    }
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack ne "INF"} {
+        set least_hold [expr {min($least_hold, $slack)}]
+      }
+    }
+  }
+  return [list $least_setup $least_hold]
 }
 
 set swapped {}
@@ -222,6 +295,40 @@ dict for {endpoint entry} $deficits {
       puts [format "hold swap: %s %s to %s, %s gained %.2f of %.2f ps" $flop_name $flop_master $best $endpoint $gained $need]
     }
   }
+  # Then the buffer on the register's clock pin, one threshold faster at a
+  # time, while every register under it keeps its margins.
+  if {$gained < $need} {
+    set clock_buffer [clock_pin_buffer $flop_name]
+    set registers [expr {$clock_buffer eq "" ? {} : [buffer_registers $clock_buffer]}]
+    if {[llength $registers] > 0} {
+      foreach {from_vt to_vt} {R L L SL} {
+        if {$gained >= $need} {
+          break
+        }
+        set master [get_property [get_cells $clock_buffer] ref_name]
+        if {![regexp "^(.*)_ASAP7_75t_${from_vt}\$" $master -> stem]} {
+          continue
+        }
+        set target_cells [get_lib_cells -quiet */${stem}_ASAP7_75t_$to_vt]
+        if {[llength $target_cells] == 0 || [get_property [lindex $target_cells 0] dont_use]} {
+          continue
+        }
+        replace_cell [get_cells $clock_buffer] [lindex $target_cells 0]
+        lassign [register_margins $registers] least_setup least_hold
+        set now [expr {[path_hold $start_point $endpoint] - $start}]
+        if {$least_setup < $hold_setup_keep || $least_hold < $hold_keep || $now <= $gained} {
+          replace_cell [get_cells $clock_buffer] [lindex [get_lib_cells */$master] 0]
+          puts [format "hold clock: %s kept at %s (setup %.2f, hold %.2f, gain %.2f ps)" \
+            $clock_buffer $master $least_setup $least_hold $now]
+          break
+        }
+        set gained $now
+        lappend swapped $clock_buffer
+        puts [format "hold clock: %s %s to %s%s, %s gained %.2f of %.2f ps; its %d registers keep setup %.2f, hold %.2f ps" \
+          $clock_buffer $master ${stem}_ASAP7_75t_ $to_vt $endpoint $gained $need [llength $registers] $least_setup $least_hold]
+      }
+    }
+  }
   if {$gained < $need} {
     lappend short [format "%s (%.2f of %.2f ps)" $endpoint $gained $need]
   }
@@ -230,13 +337,13 @@ dict for {endpoint entry} $deficits {
 proc ns {value} {
   return [format %.3f [expr {$value / [sta::time_sta_ui 1e-9]}]]
 }
-set report [open $out/5_6_hold.rpt w]
+set report [open $out/$to.rpt w]
 puts $report "input hold paths   [dict size $deficits] under $hold_list_margin ps at FF or TT as sign-off reads them"
 puts $report "cells swapped      [llength $swapped] to another flavour ([join $swapped {, }])"
 puts $report "short of the deficit [llength $short] [join $short {; }]"
 puts $report "after              setup [ns [sta::worst_slack -corner ss -max]] ns (ss), hold [ns [sta::worst_slack -corner ff -min]] ns (ff), flow's reading"
 close $report
-puts [exec cat $out/5_6_hold.rpt]
+puts [exec cat $out/$to.rpt]
 
-write_db $out/5_6_hold.odb
-write_verilog $out/5_6_hold.v
+write_db $out/$to.odb
+write_verilog $out/$to.v
