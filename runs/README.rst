@@ -251,6 +251,17 @@ aside.
      - 991.1 (own cells)
      - 6,746
      - 12_flat_port_paths.rst
+   * - top with a flat-timing delay cell, final (``037b2c3``); signoff FAIL in base (hold -1.3 ps)
+     - urchin_bgs
+     - final
+     - +0.004 (sign-off's timing reports: +0.021)
+     - 0.000
+     - +0.021 / +0.008 (sign-off's: -0.0013 at FF)
+     - none in its channels
+     - 0 router markers after 6 passes, DRC clean (354 windows)
+     - 991.2 (own cells)
+     - 6,747
+     - 13_flat_hold_delay_cell.rst
    * - revision round, ECO on the final base tile, signoff PASS
      - bgs_tile_round
      - final

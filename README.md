@@ -18,7 +18,7 @@ pins on the east and west edges.
 
 ## Status
 
-**Every level of both revisions gives SIGNOFF PASS on record; flat timing, an own check, still misses one hold path by 0.4 ps in the round hierarchy, and the release run from a clean checkout has not been made.** Both partitions and the round tile give SIGNOFF PASS, and so do both hierarchies on the top of `4b19f2a`: `urchin_bgs` (29 passed, `drc` and `levels` included) and `urchin_bgs` with `-D rev=round` (29 passed). The partitions' figures come from the fix-stage pass
+**Every level of both revisions gives SIGNOFF PASS on record, on the tops of `393747b` (base) and `4b19f2a` (round); on those tops flat timing, an own check, misses one hold path by 0.4 ps in the round hierarchy. The top's flow has since closed that path (`037b2c3`, `0a3758e`), but no sign-off verdict on the top that it now builds is on record, and the release run from a clean checkout has not ended.** Both partitions and the round tile give SIGNOFF PASS, and so do both hierarchies on the top of `4b19f2a`: `urchin_bgs` (29 passed, `drc` and `levels` included) and `urchin_bgs` with `-D rev=round` (29 passed). The partitions' figures come from the fix-stage pass
 (`runs/10_fix_stage.rst`): the tile and the unit built with the scripts and
 RTL of commit `517ef90`, each judged by a full `signoff run --record`. The
 top's come from the last two passes (`runs/11_top_closure.rst`,
@@ -62,7 +62,24 @@ with the round tile's views, GDS and record. On the final top, both hierarchies 
 
 Since then the top's last fix stage also reads the port paths as flat timing does (`flow/top_flat.tcl`, `runs/12_flat_port_paths.rst`): two east-edge registers went to SLVT, and flat timing of that top meets every mode and corner in base (func SS setup +0.5 ps) and all but one hold path in round (`scan_in[2]` at FF, -0.4 ps). On that top (built at `393747b`) the base hierarchy again gives SIGNOFF PASS (29 passed, setup +21.3 ps at SS, hold +0.8 ps at FF, `drc` on 354 windows); the round hierarchy's full run on it was stopped by the kernel for lack of memory beside the base run, and two partial runs (`--only`, not recorded) passed every check they ran but `drc`, `mutants` and `coverage`, which they left out (`runs/12_flat_port_paths.rst`), so the round verdict on record remains that of the top of `4b19f2a`, which differs by the two threshold swaps.
 
-Open: the round hierarchy's flat hold miss of 0.4 ps on `scan_in[2]` at FF; a full round run on the top with the flat fix stage; the release (`make signoff` from a clean checkout; one was started at `9f4ff86` in a build folder of its own and had routed both partitions and was in their routed repair when this session ended). The tile's four remaining mutant survivors stay with their
+Since then (`runs/13_flat_hold_delay_cell.rst`): the flat fix stage puts
+a delay cell on `scan_in[2]` (`037b2c3`); its ECO route cleared its 68
+markers in six passes, and flat timing of that top meets every mode and
+corner in both revisions (round func FF hold +2 ps, was -0.4). But the
+route also moved a clock trunk, and the base hierarchy's sign-off of that
+top failed hold by 1.3 ps at FF on `slice_in_valid` into
+`u_east_edge.pixels_left[7]` (28 other checks passed, `drc` included; the
+run is not kept in `runs/signoff.csv`). The top's flow now reads the
+inputs' hold as sign-off does once more after that route and mends it by
+threshold swaps, the capture register's clock buffer included
+(`0a3758e`). On a copy of that top the step left +0.26 ps on that path in
+sign-off's reading and flat timing met everywhere; the sign-off verdicts
+on the top that the flow now builds are the release run's.
+
+Open: sign-off of both hierarchies on the top of `0a3758e`; the release
+(`make signoff` from a clean checkout, in a build folder of its own: both
+partitions and the round tile are built, and the top's flow was running
+when these figures were written). The tile's four remaining mutant survivors stay with their
 reasons (`runs/09_mutant_survivors.rst`). The top's own mutant run leaves two survivors in the tile's Jacobi stream (103 and 110, both on `u_jacobi.fresh_valid`, in the control class) in both revisions; the check passes at its bar, and traces of five top-level tests show that neither changes a stored word, a refill word or a `ctl_done` (`runs/09_mutant_survivors.rst`, Top-level survivors).
 
 The specification shares the 3% IR-drop limit as 0.8% inside a partition
@@ -112,13 +129,14 @@ pin rest on the macros' typical-only views and are estimates.
 | IR drop | 0.8% in a partition, 2.2% at the top | tile 0.68%, unit 0.60%, both with the added macro power, so overestimates; top 1.78% on VDD and 2.06% on VSS, fed at the bumps (both revisions' runs of this pass) | signoff `ir` |
 | LVS | clean | tile and unit clean (fix-stage pass), top clean (both revisions' runs of this pass) | signoff `lvs` |
 | DRC | clean | tile and unit clean (fix-stage pass, on the windows that the command draws); top clean in both revisions (354 of 1,770 windows each) | signoff `drc` |
-| flat timing | every mode and corner | top of `4b19f2a`: base func SS setup -3 ps (2 endpoints), round under 0.5 ps short at func SS setup and FF hold; with the flat fix stage: base met everywhere (func SS setup +0.5 ps), round met but for func FF hold on `scan_in[2]`, -0.4 ps; shift met | `make flat-timing`, `runs/12_flat_port_paths.rst` |
+| flat timing | every mode and corner | top of `4b19f2a`: base func SS setup -3 ps (2 endpoints), round under 0.5 ps short at func SS setup and FF hold; with the flat fix stage: base met everywhere (func SS setup +0.5 ps), round met but for func FF hold on `scan_in[2]`, -0.4 ps; shift met; top of `037b2c3` (one delay cell): met at every mode and corner in both revisions (func SS setup +4 ps, func FF hold +2 ps) | `make flat-timing`, `runs/12_flat_port_paths.rst`, `runs/13_flat_hold_delay_cell.rst` |
 
-Open items: flat timing's hold miss of 0.4 ps in the round hierarchy (an
-own check's miss, so `signoff/pending`, which takes only the command's
-checks, does not list it); the release run from a clean checkout; a
-tile-level bench that can see
-clock-gate enables, which would kill the tile's remaining mutant survivors.
+Open items: sign-off of both hierarchies on the top of `0a3758e`, whose
+flow closes flat timing's last hold miss (on the tops with verdicts on
+record it stays, an own check's miss, so `signoff/pending`, which takes
+only the command's checks, does not list it); the release run from a
+clean checkout; a tile-level bench that can see clock-gate enables, which
+would kill the tile's remaining mutant survivors.
 
 `LANES` is 1: its placed tile count is the nearer to the estimate.
 
