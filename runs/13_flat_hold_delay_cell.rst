@@ -184,7 +184,27 @@ revisions (func SS setup +4 ps, func FF hold +2 ps). In sign-off's
 reading at SS the five registers under ``edge_skew_85129`` keep 29 to
 41 ps of setup at their data pins.
 
-In a full build the first pass, ahead of the flat lists, takes the same
-clock step, and the route sees the same shapes, since a threshold swap
-changes no pin or footprint. The release run builds this stage from a
-clean checkout; the sign-off verdicts on it are that run's.
+The top built by make at ``0a3758e``
+------------------------------------
+
+``make top-final`` in the working build then reran the top from
+``5_6_hold``. The first pass took the clock step on ``5_6_fix_round``
+(``5_6_hold.rpt``)::
+
+    hold clock: edge_skew_85129 BUFx4_ASAP7_75t_L to BUFx4_ASAP7_75t_SL, u_east_edge.pixels_left[7]$_DFF_P_/D gained 7.24 of 7.92 ps; its 5 registers keep setup 12.97, hold 33.03 ps
+
+The flat fix stage made the same two swaps and the same delay cell, and
+its route went through the same counts (68, 68, 68, 2, 2, 0), since a
+threshold swap changes no pin or footprint. The last pass (``5_6_fix``)
+read ``pixels_left[7]`` at +0.26 ps in func at FF, as on the copy, found
+no swap left for it within setup, and mended ``u_fifo.count[3]`` (1.77 to
+3.75 ps) with its register's SLVT flavour. Final report: 6,747 cells,
+SLVT 5.82% (393 cells), setup +4 ps at SS and hold +9 ps at FF in the
+flow's reading. Flat timing meets every mode and corner in both
+revisions (base: func SS setup +4 ps, func FF hold +2 ps; round the
+same within 1 ps). The own checks on this top pass in both hierarchies:
+scan shift (12 chains), reset X (RTL, and the final netlist with each
+tile revision), SLVT share 5.825%, the top's floorplan check (channels
+12.0 um, pins, layers) and channel overflow (no congested gcell).
+
+The release run builds this stage from a clean checkout.

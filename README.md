@@ -72,9 +72,12 @@ top failed hold by 1.3 ps at FF on `slice_in_valid` into
 run is not kept in `runs/signoff.csv`). The top's flow now reads the
 inputs' hold as sign-off does once more after that route and mends it by
 threshold swaps, the capture register's clock buffer included
-(`0a3758e`). On a copy of that top the step left +0.26 ps on that path in
-sign-off's reading and flat timing met everywhere; the sign-off verdicts
-on the top that the flow now builds are the release run's.
+(`0a3758e`). The top that `make top-final` builds at `0a3758e` reads
++0.26 ps on that path as sign-off reads it, every other input path 3 ps
+or more; flat timing meets every mode and corner in both revisions; scan
+shift, reset X, SLVT share (5.825%), the top's floorplan and channel
+checks pass in both hierarchies. No sign-off verdict on that top is on
+record yet.
 
 Open: sign-off of both hierarchies on the top of `0a3758e`; the release
 (`make signoff` from a clean checkout, in a build folder of its own: both
