@@ -81,8 +81,15 @@ record yet.
 
 Open: sign-off of both hierarchies on the top of `0a3758e`; the release
 (`make signoff` from a clean checkout, in a build folder of its own: both
-partitions and the round tile are built, and the top's flow was running
-when these figures were written). The tile's four remaining mutant survivors stay with their
+partitions and the round tile are built, and the top's flow was in its
+routed repair when these figures were written). What that run has built
+so far equals the working build that the figures above come from: the
+final netlists and databases of the tile, the round tile and the unit,
+their SS and FF Liberty views, and the top's synthesized netlist are the
+same byte for byte (compared with `md5sum` and `cmp`), and the top's
+detailed route ended with the same wire length (164,383 um) and no
+marker. The GDS files differ in their bytes; their shapes were not
+compared. The tile's four remaining mutant survivors stay with their
 reasons (`runs/09_mutant_survivors.rst`). The top's own mutant run leaves two survivors in the tile's Jacobi stream (103 and 110, both on `u_jacobi.fresh_valid`, in the control class) in both revisions; the check passes at its bar, and traces of five top-level tests show that neither changes a stored word, a refill word or a `ctl_done` (`runs/09_mutant_survivors.rst`, Top-level survivors).
 
 The specification shares the 3% IR-drop limit as 0.8% inside a partition
