@@ -85,7 +85,7 @@ partitions and the round tile are built, and the top's flow was in its
 routed repair when these figures were written). What that run has built
 so far equals the working build that the figures above come from: the
 final netlists and databases of the tile, the round tile and the unit,
-their SS and FF Liberty views, and the top's synthesized netlist are the
+their SS and FF Liberty views (but for lines naming a date), and the top's synthesized netlist are the
 same byte for byte (compared with `md5sum` and `cmp`), and the top's
 detailed route ended with the same wire length (164,383 um) and no
 marker. The GDS files differ in their bytes; their shapes were not
