@@ -208,3 +208,15 @@ tile revision), SLVT share 5.825%, the top's floorplan check (channels
 12.0 um, pins, layers) and channel overflow (no congested gcell).
 
 The release run builds this stage from a clean checkout.
+
+Sign-off of the round hierarchy on the top of ``0a3758e``
+-------------------------------------------------------
+
+``signoff run signoff/urchin_bgs.toml -j 6 -D rev=round --record`` in the
+working build, beside the clean-checkout run's top flow::
+
+    SIGNOFF PASS urchin_bgs-round: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  drc          3 of 3 items passed, 8060 s
+
+Setup +20.8 ps at SS, hold +0.3 ps at FF (func and shift), port skew
+30.6 ps, IR drop 2.06%, 0 router markers, 0 DRC violations.

@@ -76,10 +76,12 @@ threshold swaps, the capture register's clock buffer included
 +0.26 ps on that path as sign-off reads it, every other input path 3 ps
 or more; flat timing meets every mode and corner in both revisions; scan
 shift, reset X, SLVT share (5.825%), the top's floorplan and channel
-checks pass in both hierarchies. No sign-off verdict on that top is on
-record yet.
+checks pass in both hierarchies. On that top the round hierarchy gives
+**SIGNOFF PASS urchin_bgs-round: 29 passed** (`signoff run --record`,
+rows in `runs/signoff.csv`, `runs/13_flat_hold_delay_cell.rst`); the base
+hierarchy's run on it is not made yet.
 
-Open: sign-off of both hierarchies on the top of `0a3758e`; the release
+Open: sign-off of the base hierarchy on the top of `0a3758e`; the release
 (`make signoff` from a clean checkout, in a build folder of its own: both
 partitions and the round tile are built, and the top's flow was in its
 routed repair when these figures were written). What that run has built
