@@ -14,8 +14,9 @@ LEVELS := bgs_tile bgs_splat_slice urchin_bgs
 SIGNOFF_PARTITION_RUNS := bgs_tile bgs_splat_slice bgs_tile_round
 SIGNOFF_TOP_RUNS := urchin_bgs urchin_bgs:round
 SIGNOFF_LOGS := bgs_tile bgs_splat_slice bgs_tile_round urchin_bgs urchin_bgs_round
-SIGNOFF_CORES ?= 12
-SIGNOFF_PARTITION_CORES ?= 5
+SIGNOFF_CORES ?= 7
+SIGNOFF_PARTITION_CORES ?= 4
+SIGNOFF_TOP_STAGGER ?= 900
 
 .PHONY: signoff signoff-flow signoff-run signoff-checks check-channels check-channels-selftest
 
@@ -55,18 +56,26 @@ signoff-flow:
 
 # The command's verdict is recorded for each level and mode. OPEN and FAIL
 # leave the rest of the run going, and the summary below reports them. The
-# three partition runs go side by side on SIGNOFF_PARTITION_CORES each; the
-# top's two runs follow one after the other on SIGNOFF_CORES, since two of
-# them together with anything else have run out of memory.
+# three partition runs go side by side on SIGNOFF_PARTITION_CORES each,
+# then the top's two runs side by side on SIGNOFF_CORES each. One top run
+# peaks near 17 GB with its layout checks, so the two together stay inside
+# the machine's 47 GB only with nothing else beside them; their layout
+# rule check (354 windows, about 38,000 core-seconds each) sets the time.
+# The second top run starts SIGNOFF_TOP_STAGGER seconds after the first,
+# so that their largest sessions (about 12 GB each, in their first 45
+# minutes) don't peak together.
 signoff_one = config=$${run%%:*}; rev=$${run\#$$config}; rev=$${rev\#:}; \
   log=build/signoff/$$config$${rev:+_$$rev}.log; \
   signoff run signoff/$$config.toml -j $(1) $${rev:+-D rev=$$rev} > $$log 2>&1; \
   tail -n 1 $$log
 
+signoff_runs = pids=; delay=0; for run in $(1); do ( sleep $$delay; $(call signoff_one,$(2)) ) & \
+  pids="$$pids $$!"; delay=$$((delay + $(or $(3),0))); done; for pid in $$pids; do wait $$pid; done
+
 signoff-run: signoff-flow
 	mkdir -p build/signoff
-	for run in $(SIGNOFF_PARTITION_RUNS); do ( $(call signoff_one,$(SIGNOFF_PARTITION_CORES)) ) & done; wait
-	for run in $(SIGNOFF_TOP_RUNS); do $(call signoff_one,$(SIGNOFF_CORES)); done
+	$(call signoff_runs,$(SIGNOFF_PARTITION_RUNS),$(SIGNOFF_PARTITION_CORES))
+	$(call signoff_runs,$(SIGNOFF_TOP_RUNS),$(SIGNOFF_CORES),$(SIGNOFF_TOP_STAGGER))
 
 signoff-checks: signoff-flow
 	status=0; \
@@ -90,6 +99,18 @@ signoff-checks: signoff-flow
 	$(MAKE) check-normalize-equiv || status=1; \
 	test $$status -eq 0
 
-signoff: signoff-run signoff-checks
+# The own checks run beside the partitions' sign-off runs (their largest
+# part, flat timing, is six one-thread sessions of about 2 GB for some
+# minutes a revision), and their log is printed after; the top's runs
+# follow alone.
+signoff: signoff-flow
+	mkdir -p build/signoff
+	$(MAKE) signoff-checks > build/signoff/checks.log 2>&1 & checks=$$!; \
+	$(call signoff_runs,$(SIGNOFF_PARTITION_RUNS),$(SIGNOFF_PARTITION_CORES)); \
+	wait $$checks; echo $$? > build/signoff/checks.rc
+	cat build/signoff/checks.log
+	$(call signoff_runs,$(SIGNOFF_TOP_RUNS),$(SIGNOFF_CORES),$(SIGNOFF_TOP_STAGGER))
 	@for log in $(SIGNOFF_LOGS); do tail -n 1 build/signoff/$$log.log; done
+	@echo "own checks: exit status $$(cat build/signoff/checks.rc)"
+	@test "$$(cat build/signoff/checks.rc)" = 0
 	@! grep -l '^SIGNOFF \(FAIL\|ERROR\)' $(foreach log,$(SIGNOFF_LOGS),build/signoff/$(log).log)
