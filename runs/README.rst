@@ -273,3 +273,14 @@ aside.
      - 4,669
      - 31,019
      - 10_fix_stage.rst
+   * - release run, ``make signoff`` from a clean checkout (``285cdf0``); SIGNOFF PASS at all five runs
+     - urchin_bgs, both revisions
+     - final
+     - +0.004 (sign-off's: +0.021)
+     - 0.000
+     - +0.017 / +0.002 (sign-off's: +0.0055 / +0.0003)
+     - none in any channel
+     - 0 router markers, DRC clean (354 windows)
+     - 991.2 (own cells)
+     - 6,747
+     - 14_release.rst
