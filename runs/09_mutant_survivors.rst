@@ -118,6 +118,37 @@ and 320 s before, on a loaded machine.
        reach the banks only behind the normalizer's valid pipeline, which
        runs on the free clock and is reset.
 
+Round tile
+----------
+
+The round tile's configuration (``signoff/bgs_tile_round.toml``) had no
+``[[extra_bench]]``, so in the release run mutants 23 and 29, which
+``bgs_tile_tb`` kills in base, survived in round (26 of 30). The bench
+already takes ``+rev=round`` and then expects the round normalizer's
+targets. Its four runs now join the round configuration with that
+argument. ``signoff run signoff/bgs_tile_round.toml --only
+coverage,mutants`` on the release run's sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - release run
+     - with the tile bench
+   * - 30 over all modules
+     - 26 caught (3, 9, 23, 29 survive)
+     - 28 caught (3, 9 survive)
+   * - 20 in control logic
+     - 18 caught (90, 103 survive)
+     - 18 caught (90, 103 survive)
+
+Both 23 and 29 fail the run ``+tile=3 +seed=4 +rev=round``. Coverage
+stays at 100% of 504 lines and 163 branches. The survivors that remain are
+those of the base tile, with the same reasons. At a release the figures
+are again those of the design file's bench alone, 86.7% and 90%. Neither
+figure is among those that ``runs/signoff.csv`` keeps, so the record is
+unchanged.
+
 Not run or not checked
 ----------------------
 

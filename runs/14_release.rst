@@ -250,7 +250,13 @@ What was not run or stays weak
   (``[[extra_bench]]``) no longer count for coverage and mutants. Two
   ``--release`` runs of the tile and the unit, made on the working build
   beside the top's runs, were stopped after 20 minutes when used memory
-  reached 44 GB of 47 GB.
+  reached 44 GB of 47 GB. After the release run, ``signoff run --release``
+  of the three partitions on the working build, whose files equal the
+  run's, gave SIGNOFF PASS at each: tile 29 passed, unit 29, round tile
+  30. At those bars the design file's bench alone counts: tile 100% of
+  lines and branches and 86.7% and 90% of mutants, unit 100% and 99.0%,
+  96.7% and 100%. The top's ``--release`` runs, over two hours each, were
+  not made.
 - ``drc`` runs the kit's deck on a draw of windows: 354 of the top's 1,770,
   40 of the tile's 196 and 36 of the unit's 66. Markers in the rules that
   the stock blocks break too (182,271 at the top, in 19 rules) are not
@@ -270,5 +276,8 @@ What was not run or stays weak
 - Mutant survivors stay with their reasons (``09_mutant_survivors.rst``):
   the tile 2 of 30 and 2 of 20 in control, the round tile 4 and 2, the
   top 2 in control (``u_jacobi.fresh_valid``, 103 and 110). The round
-  tile's configuration does not run the tile's own bench, which kills
-  mutants 23 and 29 in base, so those two survive in round.
+  tile's configuration ran no tile bench of its own, which kills mutants
+  23 and 29 in base, so those two survived in round. It runs that bench
+  since the release (``09_mutant_survivors.rst``, Round tile), and the
+  round tile's verdict with it rests on a ``--only coverage,mutants`` run,
+  not on a full run.

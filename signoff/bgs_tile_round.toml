@@ -103,6 +103,13 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.sv"]
 
+# the tile alone at its own ports, as for the base tile, with the round
+# normalizer's targets
+[[extra_bench]]
+top = "bgs_tile_tb"
+files = ["tests/tile/bgs_tile_tb.sv"]
+plusargs = ["+tile=0 +seed=1 +rev=round", "+tile=1 +seed=2 +rev=round", "+tile=2 +seed=3 +rev=round", "+tile=3 +seed=4 +rev=round"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

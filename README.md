@@ -71,17 +71,19 @@ are estimates.
 | port skew | at most 50 ps | tile 25.4 ps, unit 25.2 ps, top 30.6 ps | as base | signoff `clocks` |
 | clock-pin slew | at most 60 ps at TT | tile 35.9 ps, unit 33.2 ps, top 25.1 ps | as base | signoff `clocks` |
 | ECO | at most 300 cells added or resized, none moved over 5 um, no flop or port added | | 70 added, 18 spare gates taken, 0 resized, 40 removed, 0 moved; macros and clock tree unchanged | `make check-eco`, signoff `frozen` |
-| mutants | the specification's bars | tile 28 of 30 and 18 of 20 in control, unit 30 and 20, top 30 and 18 | round tile 26 and 18, top 30 and 18 | signoff `mutants` |
+| mutants | the specification's bars | tile 28 of 30 and 18 of 20 in control, unit 30 and 20, top 30 and 18 | round tile 26 and 18 (28 and 18 with the tile bench, after the release), top 30 and 18 | signoff `mutants` |
 | coverage | 90% of lines and branches | tile 100% and 100%, unit 100% and 99.0%, top 100% and 99.8% | round tile 100% and 100%, top 100% and 99.8% | signoff `coverage` |
 
 ## Open items and limits of the figures
 
 - The command's release bars (`signoff run --release`) were not part of the
-  release run. At a release the extra benches of
-  the tile and the unit no longer count for coverage and mutants, and
-  those figures at the release bars are not known.
-- The round tile's configuration does not run the tile's own bench, so
-  mutants 23 and 29, which that bench kills in base, survive in round.
+  release run. Run afterwards on the working build, whose files equal the
+  run's, they give SIGNOFF PASS at the three partitions (tile 29 passed,
+  unit 29, round tile 30). The top's `--release` runs were not made.
+- In the release run the round tile's configuration ran no tile bench of
+  its own, so mutants 23 and 29, which that bench kills in base, survived
+  in round (26 of 30). It runs that bench since the release, and both are
+  caught (28 of 30, `--only coverage,mutants`; `runs/09_mutant_survivors.rst`).
 - `drc` runs the deck on the windows that the command draws (354 of the
   top's 1,770) and leaves out the rules that the kit's own blocks break.
   `lvs` traces metal and vias to the cells' pins, since the kit has no LVS
