@@ -149,6 +149,11 @@ are again those of the design file's bench alone, 86.7% and 90%. Neither
 figure is among those that ``runs/signoff.csv`` keeps, so the record is
 unchanged.
 
+A full ``signoff run signoff/bgs_tile_round.toml -j 8`` with the bench, on
+the working build, whose round tile equals the release run's, then gave
+SIGNOFF PASS with 30 checks (``mutants`` 28 of 30 and 18 of 20, in
+1,048 s).
+
 Not run or not checked
 ----------------------
 

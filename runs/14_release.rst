@@ -278,6 +278,7 @@ What was not run or stays weak
   top 2 in control (``u_jacobi.fresh_valid``, 103 and 110). The round
   tile's configuration ran no tile bench of its own, which kills mutants
   23 and 29 in base, so those two survived in round. It runs that bench
-  since the release (``09_mutant_survivors.rst``, Round tile), and the
-  round tile's verdict with it rests on a ``--only coverage,mutants`` run,
-  not on a full run.
+  since the release (``09_mutant_survivors.rst``, Round tile). A full run
+  of the round tile with it, on the working build, gives SIGNOFF PASS (30
+  passed, 28 of 30 mutants); the release run's round tile verdict was made
+  without it.

@@ -82,8 +82,9 @@ are estimates.
   unit 29, round tile 30). The top's `--release` runs were not made.
 - In the release run the round tile's configuration ran no tile bench of
   its own, so mutants 23 and 29, which that bench kills in base, survived
-  in round (26 of 30). It runs that bench since the release, and both are
-  caught (28 of 30, `--only coverage,mutants`; `runs/09_mutant_survivors.rst`).
+  in round (26 of 30). It runs that bench since the release, both are
+  caught, and a full run of the round tile with it on the working build
+  gives SIGNOFF PASS (30 passed, 28 of 30; `runs/09_mutant_survivors.rst`).
 - `drc` runs the deck on the windows that the command draws (354 of the
   top's 1,770) and leaves out the rules that the kit's own blocks break.
   `lvs` traces metal and vias to the cells' pins, since the kit has no LVS
