@@ -1,6 +1,7 @@
 # Revision round as a functional ECO on the routed base tile
 #
 #   make rtl-round                     build/rtl_round: the RTL with eco/round.patch applied
+#   make rtl-full                      build/rtl_full: the round copy with eco/full.patch applied
 #   make eco-round                     the patch of build/bgs_tile/6_final.odb into build/bgs_tile_round
 #   make eco-round ECO_START=build/bgs_tile/4_place.odb   the same patch, placement only
 #   make check-eco                     the result against the late change's limits
@@ -12,6 +13,8 @@
 
 ROUND_RTL := build/rtl_round
 ROUND_PATCH := eco/round.patch
+FULL_RTL := build/rtl_full
+FULL_PATCH := eco/full.patch
 ECO_BASE_OUT := build/bgs_tile
 ECO_OUT ?= build/bgs_tile_round
 ECO_START ?= $(ECO_BASE_OUT)/6_final.odb
@@ -32,9 +35,11 @@ ECO_ENV := FLOW_THREADS=$(ECO_THREADS) FLOW_ROOT=$(CURDIR) FLOW_RTL=$(abspath $(
 eco_run = $(ECO_ENV) $(1) > $(ECO_OUT)/$(2).log 2>&1 || (tail -n 40 $(ECO_OUT)/$(2).log; false)
 eco_openroad = $(call eco_run,$(1) taskset -c $(ECO_CPUS) openroad -no_init -exit $(2),$(3))
 
-.PHONY: rtl-round eco-round check-eco check-eco-selftest check-normalize-equiv check-normalize-equiv-selftest
+.PHONY: rtl-round rtl-full eco-round check-eco check-eco-selftest check-normalize-equiv check-normalize-equiv-selftest
 
 rtl-round: $(ROUND_RTL)/.patched
+
+rtl-full: $(FULL_RTL)/.patched
 
 eco-round: $(ECO_OUT)/eco.rpt $(ECO_OUT)/6_final.gds
 	cat $<
@@ -51,6 +56,19 @@ $(ROUND_RTL)/.patched: $(ROUND_PATCH) $(shell find $(RTL) -type f)
 	cat $(ROUND_RTL).log
 	! grep -q '^Hunk' $(ROUND_RTL).log
 	mv $(ROUND_RTL).new $(ROUND_RTL)
+	touch $@
+
+# Revision full is patched from the round copy, since it keeps round's
+# increment and changes only the clamp.
+$(FULL_RTL)/.patched: $(FULL_PATCH) $(ROUND_RTL)/.patched
+	rm -rf $(FULL_RTL) $(FULL_RTL).new
+	cp -r $(ROUND_RTL) $(FULL_RTL).new
+	rm -f $(FULL_RTL).new/.patched
+	patch -p2 -d $(FULL_RTL).new --batch --forward --fuzz=0 --no-backup-if-mismatch \
+	  -i $(abspath $(FULL_PATCH)) > $(FULL_RTL).log 2>&1 || (cat $(FULL_RTL).log; false)
+	cat $(FULL_RTL).log
+	! grep -q '^Hunk' $(FULL_RTL).log
+	mv $(FULL_RTL).new $(FULL_RTL)
 	touch $@
 
 # input stamps
