@@ -136,6 +136,7 @@ word back in place in the normalized form::
     Q2  = min(2047, floor(2 X / W))             (two times the quotient)
     tU  = Q2 >> 1                               (base: truncate)
     tU  = min(960, max(64, (Q2 + 1) >> 1))      (revision round)
+    tU  = min(1023, (Q2 + 1) >> 1)              (revision full)
     tV  likewise from SV
     n   = number of grid neighbours of the vertex (3 to 6)
     alpha = floor(32768 * W / (W + n * lambda))
@@ -155,7 +156,9 @@ reach ``Q2 = 2048``, for example confidence-1 pixels at ``U = 1023`` with
 64 x 64 cells whose dither-0 pixels fall in another luma bin. The base revision keeps ``Q2``, including its lowest
 bit, in the register at the divider output, although only ``Q2 >> 1`` is
 used. Round-half-up is ``(Q2 + 1) >> 1``, so the late change needs only an
-increment and a clamp on registered bits, with no new flops.
+increment and a clamp on registered bits, with no new flops. Note that
+``Q2 + 1`` takes 12 bits at ``Q2 = 2047``, where the rounded value is 1024.
+Revision full must saturate it to 1023, because its low 10 bits are 0.
 
 Error of the shift. Writing the exact weighted mean as ``Um = sum(w U) / W``,
 each dithered product differs from ``w U / 2^s`` by less than one, so::
@@ -600,11 +603,13 @@ the chains are made by the flow.
 Revisions
 ---------
 
-Both revisions ship. Revision ``base`` truncates at normalize, and revision
-``round`` rounds half up and clamps to the legal chroma range of 64 to 960
-(see Normalize). They differ only in the tile's normalizer, between the
+Three revisions ship. Revision ``base`` truncates at normalize, revision
+``round`` rounds half up and clamps to the legal chroma range of 64 to 960,
+and revision ``full`` rounds half up and saturates at 1023, with no lower
+clamp (see Normalize). They differ only in the tile's normalizer, between the
 registers ``doubled_target_u`` and ``doubled_target_v`` and the normalized
-word. A vertex with no weight gets 512 in both. Some targets:
+word. A vertex with no weight gets 512 in all three. The targets at the ends
+of the ranges are:
 
 .. list-table::
    :header-rows: 1
@@ -612,24 +617,57 @@ word. A vertex with no weight gets 512 in both. Some targets:
    * - ``Q2``
      - base
      - round
-   * - 100
-     - 50
+     - full
+   * - 0
+     - 0
      - 64
-   * - 1276
-     - 638
-     - 638
-   * - 1277
-     - 638
-     - 639
+     - 0
+   * - 1
+     - 0
+     - 64
+     - 1
+   * - 127
+     - 63
+     - 64
+     - 64
+   * - 128
+     - 64
+     - 64
+     - 64
+   * - 1919
+     - 959
+     - 960
+     - 960
+   * - 1920
+     - 960
+     - 960
+     - 960
+   * - 1921
+     - 960
+     - 960
+     - 961
+   * - 2045
+     - 1022
+     - 960
+     - 1023
+   * - 2046
+     - 1023
+     - 960
+     - 1023
    * - 2047 (saturated)
      - 1023
      - 960
+     - 1023
+   * - no weight (``W = 0``)
+     - 512
+     - 512
+     - 512
 
 The base RTL under ``rtl/`` holds no rounding logic and still builds the
 frozen base tile. Revision ``round`` is the patch ``eco/round.patch``, which
 the flow applies to a copy of the RTL, and the round tile is made from the
 routed base tile by a functional ECO (Physical flow, ECO). The splat-and-slice
-unit and the top are the same in both revisions.
+unit and the top are the same in all three revisions.
 
 The late change must stay within these limits on the tile, against the
 routed base tile that it starts from:
@@ -651,6 +689,32 @@ routed base tile that it starts from:
      - same cells in the same places, and every clock net with the same
        sinks
 
-The testbench checks either revision. With ``+rev=round`` it compares the
-slice output with each case's ``expect_round.hex``, which the model writes
-beside ``expect_base.hex``.
+Revision ``full`` is the patch ``eco/full.patch`` applied to the round copy,
+since it keeps round's increment and replaces only the clamp. The full tile
+is made from the routed round tile by a metal-only ECO. Only the metal and
+via layers change, and the cells, their places and the fill stay as in the
+round tile. Base and round stay as they were released.
+
+The testbench checks one revision a run, comparing the slice output with the
+file that the model writes for it in each case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - testbench option
+     - expected output
+   * - base
+     - ``+rev=base`` or none
+     - ``expect_base.hex``
+   * - round
+     - ``+rev=round``
+     - ``expect_round.hex``
+   * - full
+     - ``+rev=full``
+     - ``expect_full.hex``
+
+Round and full differ at the slice output in the edges, refill, saturate and
+geometry cases. Targets below 64 occur in edges, refill and geometry, and
+targets above 960 in refill, saturate and geometry. Saturate reaches
+``Q2 = 2047`` through the quotient limit, where full must give 1023.

@@ -6,8 +6,8 @@
 #   make eco-round ECO_START=build/bgs_tile/4_place.odb   the same patch, placement only
 #   make check-eco                     the result against the late change's limits
 #   make check-eco-selftest            bad copies of the result, which must fail
-#   make check-normalize-equiv         both normalizers against their form at netlist freeze, by proof
-#   make check-normalize-equiv-selftest   revision round against the base, which must fail
+#   make check-normalize-equiv         the three normalizers against their form at netlist freeze, by proof
+#   make check-normalize-equiv-selftest   revisions held against the wrong form, which must fail
 #
 # The base tile is only read here, never rebuilt.
 
@@ -155,12 +155,13 @@ check-eco-selftest: $(ECO_OUT)/6_final.odb
 	@echo "check-eco-selftest: 5 um passes and every bad copy fails"
 
 # The reference is the normalizer as it stood at netlist freeze, with the
-# round logic under a define. Without the define it must equal the base RTL,
-# and with it the patched copy. The self-test holds revision round against
-# the base RTL, which must fail.
+# round logic under BGS_ROUND and the full logic under BGS_FULL. Without a
+# define it must equal the base RTL, and with one the matching patched copy.
+# The self-test holds revision round against the base RTL, full against
+# round's form and round against full's, and each must fail.
 EQUIV_FROZEN := flow/eco/tile_normalize_frozen.sv
 EQUIV_INPUTS := flow/eco/normalize_equiv.tcl $(EQUIV_FROZEN) $(RTL)/tile/tile_normalize.sv $(RTL)/tile/tile_divider.sv \
-  $(RTL)/common/bgs_pkg.sv $(ROUND_RTL)/.patched
+  $(RTL)/common/bgs_pkg.sv $(ROUND_RTL)/.patched $(FULL_RTL)/.patched
 normalize_equiv = FLOW_ROOT=$(CURDIR) EQUIV_FROZEN=$(EQUIV_FROZEN) EQUIV_FROZEN_DEFINES="$(1)" EQUIV_CURRENT=$(2) \
   yosys -c flow/eco/normalize_equiv.tcl > build/checks/$(3).log 2>&1
 
@@ -171,9 +172,16 @@ check-normalize-equiv: $(EQUIV_INPUTS)
 	$(call normalize_equiv,-D BGS_ROUND,$(ROUND_RTL)/tile/tile_normalize.sv,equiv_round) \
 	  || (tail -n 30 build/checks/equiv_round.log; false)
 	grep -A2 'Found [0-9]* \$$equiv cells' build/checks/equiv_round.log
+	$(call normalize_equiv,-D BGS_FULL,$(FULL_RTL)/tile/tile_normalize.sv,equiv_full) \
+	  || (tail -n 30 build/checks/equiv_full.log; false)
+	grep -A2 'Found [0-9]* \$$equiv cells' build/checks/equiv_full.log
 
 check-normalize-equiv-selftest: $(EQUIV_INPUTS)
 	mkdir -p build/checks
 	! $(call normalize_equiv,-D BGS_ROUND,$(RTL)/tile/tile_normalize.sv,equiv_selftest)
 	grep 'Found a total of [0-9]* unproven' build/checks/equiv_selftest.log
-	@echo "check-normalize-equiv-selftest: revision round is told apart from the base"
+	! $(call normalize_equiv,-D BGS_ROUND,$(FULL_RTL)/tile/tile_normalize.sv,equiv_selftest_full)
+	grep 'Found a total of [0-9]* unproven' build/checks/equiv_selftest_full.log
+	! $(call normalize_equiv,-D BGS_FULL,$(ROUND_RTL)/tile/tile_normalize.sv,equiv_selftest_round)
+	grep 'Found a total of [0-9]* unproven' build/checks/equiv_selftest_round.log
+	@echo "check-normalize-equiv-selftest: base, round and full are told apart"

@@ -11,7 +11,7 @@ import numpy as np
 GRID_X = 32
 GRID_Y = 24
 GRID_Z = 8
-REVISIONS = ("base", "round")
+REVISIONS = ("base", "round", "full")
 
 SUM_BITS = 22
 WEIGHT_BITS = 20
@@ -122,6 +122,8 @@ def target(S, W, s, revision):
         t = Q2 >> 1
     elif revision == "round":
         t = np.minimum(960, np.maximum(64, (Q2 + 1) >> 1))
+    elif revision == "full":
+        t = np.minimum(1023, (Q2 + 1) >> 1)
     else:
         raise ValueError(f"unknown revision {revision}")
     return np.where(W == 0, 512, t)

@@ -57,7 +57,7 @@ LONG_CASES = (
          (FrameSpec(64, 64, 1024, 0, "saturated", 112),)),
 )
 
-FILES = ("cfg.hex", "splat.hex", "slice.hex", "expect_base.hex", "expect_round.hex")
+FILES = ("cfg.hex", "splat.hex", "slice.hex", "expect_base.hex", "expect_round.hex", "expect_full.hex")
 
 
 # Content

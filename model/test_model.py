@@ -82,6 +82,7 @@ def test_quotient_saturation():
     assert (2 * (SU << s)) // W == 2046
     assert model.target(SU, W, s, "base") == 1023
     assert model.target(SU, W, s, "round") == 960
+    assert model.target(SU, W, s, "full") == 1023
 
     # only the products that round up: the quotient is 1024 and must saturate
     SU = np.array(4080 * 4)
@@ -89,6 +90,7 @@ def test_quotient_saturation():
     assert (2 * (SU << s)) // W == 2048
     assert model.target(SU, W, s, "base") == 1023
     assert model.target(SU, W, s, "round") == 960
+    assert model.target(SU, W, s, "full") == 1023
 
     # a frame with both kinds of vertex, read back at bin 5
     px, py = model.pixel_positions(64, 64)
@@ -97,6 +99,7 @@ def test_quotient_saturation():
     frame = uniform_frame(64, 64, luma, 1023, 1023, 1, slice_luma=704)
     assert np.all(model.run_frame(frame, "base") == (1023 << 10) | 1023)
     assert np.all(model.run_frame(frame, "round") == (960 << 10) | 960)
+    assert np.all(model.run_frame(frame, "full") == (1023 << 10) | 1023)
 
 
 def test_alpha_and_empty_vertex():
@@ -212,6 +215,52 @@ def test_revisions_differ_by_half_bit():
     assert (Q2[free] & 1).any() and clamped.any()
 
 
+def target_at(Q2, revision):
+    # W = 2 and s = 0 make the quotient equal S, so Q2 is set directly
+    Q2 = np.asarray(Q2, dtype=np.int64)
+    return model.target(Q2, np.full_like(Q2, 2), 0, revision)
+
+
+def test_full_edges():
+    expected = {
+        0: (0, 64, 0), 1: (0, 64, 1), 127: (63, 64, 64), 128: (64, 64, 64),
+        1919: (959, 960, 960), 1920: (960, 960, 960), 1921: (960, 960, 961),
+        2045: (1022, 960, 1023), 2046: (1023, 960, 1023), 2047: (1023, 960, 1023),
+    }
+    for Q2, targets in expected.items():
+        found = tuple(int(target_at(Q2, revision)) for revision in ("base", "round", "full"))
+        assert found == targets, (Q2, found)
+
+    # at 2047 the rounded value is 1024, which would wrap to 0 in 10 bits
+    assert (2047 + 1) >> 1 == 1 << 10
+    assert target_at(2047, "full") == 1023
+
+    # a quotient past 2047 saturates before rounding
+    assert model.target(np.array(4096), np.array(1), 0, "full") == 1023
+    assert model.target(np.array(0), np.array(0), 0, "full") == 512
+    assert np.all(model.target(grid(700), grid(), 4, "full") == 512)
+
+
+def test_full_against_round_and_base():
+    Q2 = np.arange(2048)
+    base = target_at(Q2, "base")
+    rounded = target_at(Q2, "round")
+    full = target_at(Q2, "full")
+    assert full.min() == 0 and full.max() == 1023
+
+    # full is round without the clamp
+    unclamped = (Q2 >= 127) & (Q2 <= 1920)
+    assert np.array_equal(full[unclamped], rounded[unclamped])
+    assert np.all(full[Q2 < 127] < 64) and np.all(full[Q2 > 1920] > 960)
+    assert np.count_nonzero(full != rounded) == 127 + 127
+
+    # full is base plus the half bit, except at 2047 where both saturate
+    below = Q2 < 2047
+    assert np.array_equal(full[below] - base[below], Q2[below] & 1)
+    assert full[2047] == base[2047] == 1023
+    assert np.count_nonzero(full != base) == 1023
+
+
 def test_error_study():
     with contextlib.redirect_stdout(io.StringIO()) as printed:
         table = model.error_study(trials=20)
@@ -245,7 +294,11 @@ def scalar_frame(frame, revision):
 
     def quotient(S, W):
         Q2 = min(2047, 2 * (S << s) // W)
-        return Q2 >> 1 if revision == "base" else min(960, max(64, (Q2 + 1) >> 1))
+        if revision == "base":
+            return Q2 >> 1
+        if revision == "round":
+            return min(960, max(64, (Q2 + 1) >> 1))
+        return min(1023, (Q2 + 1) >> 1)
 
     vertices = [(y, x, z) for y in range(GRID_Y) for x in range(GRID_X) for z in range(GRID_Z)]
     target, alpha = {}, {}

@@ -235,7 +235,20 @@ module tile_normalize (
   logic [9:0]  target_v;
   logic [63:0] word;
 
-`ifdef BGS_ROUND
+`ifdef BGS_FULL
+  // revision full, half up and saturated to the full 10-bit range
+  function automatic logic [9:0] round_and_saturate(logic [10:0] doubled);
+    logic [10:0] rounded;
+    rounded = 11'((12'(doubled) + 12'd1) >> 1);
+    if (rounded > 11'd1023) begin
+      return 10'd1023;
+    end
+    return rounded[9:0];
+  endfunction
+
+  assign target_u = weightless ? 10'd512 : round_and_saturate(doubled_target_u);
+  assign target_v = weightless ? 10'd512 : round_and_saturate(doubled_target_v);
+`elsif BGS_ROUND
   // revision round, half up and clamped to the legal chroma range
   function automatic logic [9:0] round_and_clamp(logic [10:0] doubled);
     logic [10:0] rounded;
