@@ -263,7 +263,7 @@ module urchin_bgs_tb;
     string expect_file;
     int f;
     folder = {"tests/cases/", name};
-    expect_file = (revision == "round") ? "expect_round.hex" : "expect_base.hex";
+    expect_file = {"expect_", revision, ".hex"};
     for (f = 0; f < MAX_FRAMES; f++) cfg_mem[f] = EMPTY_WORD;
     $readmemh({folder, "/cfg.hex"}, cfg_mem);
     frames = 0;
@@ -2090,7 +2090,8 @@ module urchin_bgs_tb;
     if ($value$plusargs("rev=%s", text)) revision = text;
     if ($value$plusargs("seed=%d", seed)) random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
-    if (revision != "base" && revision != "round") fail_stop($sformatf("unknown revision %s", revision));
+    if (revision != "base" && revision != "round" && revision != "full")
+      fail_stop($sformatf("unknown revision %s", revision));
     if (seed < 0) seed = -seed;
     core_drive = 0.2 * core_period;
     fabric_phase = fabric_phases[seed % 8];

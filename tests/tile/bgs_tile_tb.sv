@@ -164,6 +164,8 @@ module bgs_tile_tb;
   int target_u [VERTICES];
   int target_v [VERTICES];
   int alpha [VERTICES];
+  int doubled_u [VERTICES];
+  int doubled_v [VERTICES];
   int solution_u [VERTICES];
   int solution_v [VERTICES];
   int previous_u [VERTICES];
@@ -211,6 +213,7 @@ module bgs_tile_tb;
     int rounded;
     if (revision == "base") return doubled >> 1;
     rounded = (doubled + 1) >> 1;
+    if (revision == "full") return (rounded > 1023) ? 1023 : rounded;
     if (rounded < 64) return 64;
     if (rounded > 960) return 960;
     return rounded;
@@ -222,12 +225,16 @@ module bgs_tile_tb;
     for (int i = 0; i < VERTICES; i++) begin
       count = neighbours((i / 8) % 8, i / 64, i % 8);
       if (weight[i] == 0) begin
+        doubled_u[i] = -1;
+        doubled_v[i] = -1;
         target_u[i] = 512;
         target_v[i] = 512;
         alpha[i] = 0;
       end else begin
-        target_u[i] = target_of(doubled_quotient(sum_u[i], weight[i]));
-        target_v[i] = target_of(doubled_quotient(sum_v[i], weight[i]));
+        doubled_u[i] = doubled_quotient(sum_u[i], weight[i]);
+        doubled_v[i] = doubled_quotient(sum_v[i], weight[i]);
+        target_u[i] = target_of(doubled_u[i]);
+        target_v[i] = target_of(doubled_v[i]);
         scaled = 64'd32768 * longint'(weight[i]);
         alpha[i] = int'(scaled / (longint'(weight[i]) + longint'(count) * longint'(lambda)));
       end
@@ -343,6 +350,20 @@ module bgs_tile_tb;
   int beats_checked = 0;
   int dones_seen = 0;
 
+  // Targets that the refills after a normalize read back, by their Q2. The
+  // bands are where revision full differs from round.
+  bit targets_in_grid = 1'b0;
+  int targets_low = 0;
+  int targets_high = 0;
+  int targets_saturated = 0;
+
+  function automatic void count_target(int doubled);
+    if (doubled < 0) return;
+    if (doubled < 127) targets_low++;
+    if (doubled >= 1921) targets_high++;
+    if (doubled == 2047) targets_saturated++;
+  endfunction
+
   // outputs hold their reset values from the second edge with core_rst_n low,
   // because the tile registers its reset input
   int reset_from = 1 << 30;
@@ -390,6 +411,9 @@ module bgs_tile_tb;
         fail($sformatf("refill of row %0d, vertex x %0d z %0d: V %0d U %0d, expected V %0d U %0d%s", refill_row, x, z,
                        rfl_data[27:14], rfl_data[13:0], word[27:14], word[13:0],
                        refill_either ? $sformatf(" or V %0d U %0d", old_word[27:14], old_word[13:0]) : ""));
+      end else if (targets_in_grid) begin
+        count_target(doubled_u[vertex_of(x, refill_row, z)]);
+        count_target(doubled_v[vertex_of(x, refill_row, z)]);
       end
     end
 
@@ -678,10 +702,12 @@ module bgs_tile_tb;
     command(int'(CMD_NORMALIZE), 0);
     done_due.push_back(command_cycle + NORMALIZE_DONE_LATENCY);
     normalize_model();
+    targets_in_grid = 1'b1;
     wait_done();
   endtask
 
   task automatic iterate();
+    targets_in_grid = 1'b0;
     new_edge_columns();
     command(int'(CMD_ITERATE), 0);
     iterate_start = command_cycle;
@@ -718,6 +744,7 @@ module bgs_tile_tb;
     int length;
     offset = 200 + rand_below(ITERATE_DONE_LATENCY - 400);
     length = RESET_CYCLES + rand_below(5);
+    targets_in_grid = 1'b0;
     new_edge_columns();
     command(int'(CMD_ITERATE), 0);
     iterate_start = command_cycle;
@@ -760,7 +787,7 @@ module bgs_tile_tb;
     if ($value$plusargs("seed=%d", seed)) random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
     if ($value$plusargs("tile=%d", tile)) cfg_tile_index = 2'(tile);
     if (!$value$plusargs("period_ns=%f", period)) period = 1.0;
-    if (revision != "base" && revision != "round") begin
+    if (revision != "base" && revision != "round" && revision != "full") begin
       $display("BENCH FAIL: unknown revision %s", revision);
       $finish;
     end
@@ -787,6 +814,8 @@ module bgs_tile_tb;
 
     $display("%0d refill words, %0d edge beats and %0d ctl_done pulses checked", words_checked, beats_checked,
              dones_seen);
+    $display("targets checked with Q2 below 127: %0d, from 1921: %0d, at 2047: %0d", targets_low, targets_high,
+             targets_saturated);
     if (errors == 0) begin
       $display("%s done at cycle %0d", test_name, cycle);
       $display("BENCH PASS");
