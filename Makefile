@@ -221,6 +221,8 @@ include flow/checks.mk
 include flow/signoff.mk
 include flow/flat.mk
 include flow/eco.mk
+include flow/eco_full.mk
+include flow/gds_layers.mk
 include tests/reset_x.mk
 include tests/scan.mk
 include tests/splat.mk

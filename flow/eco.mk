@@ -4,8 +4,8 @@
 #   make rtl-full                      build/rtl_full: the round copy with eco/full.patch applied
 #   make eco-round                     the patch of build/bgs_tile/6_final.odb into build/bgs_tile_round
 #   make eco-round ECO_START=build/bgs_tile/4_place.odb   the same patch, placement only
-#   make check-eco                     the result against the late change's limits
-#   make check-eco-selftest            bad copies of the result, which must fail
+#   make check-eco                     round against the late change's limits, full against metal-only targets
+#   make check-eco-selftest            bad copies of both results, which must fail
 #   make check-normalize-equiv         the three normalizers against their form at netlist freeze, by proof
 #   make check-normalize-equiv-selftest   revisions held against the wrong form, which must fail
 #
@@ -131,16 +131,41 @@ $(ECO_OUT)/eco.rpt: $(ECO_OUT)/timing_base.txt $(ECO_OUT)/timing_round.txt flow/
 ECO_CHECKS := $(ECO_OUT)/checks
 eco_check = $(PYTHON_EXE) flow/eco/check_eco.py --macros "$(ECO_MACROS)" $(1) > $(ECO_CHECKS)/$(2).log 2>&1
 
-check-eco: $(ECO_OUT)/6_final.odb
-	mkdir -p $(ECO_CHECKS)
-	$(call eco_check,--except $(ECO_CHECKS)/frozen_except.toml $(ECO_OUT)/start.def $(ECO_OUT)/6_final.def,eco); \
-	  status=$$?; cat $(ECO_CHECKS)/eco.log; test $$status -eq 0 && grep -q '^PASS every limit' $(ECO_CHECKS)/eco.log
+# metal-only targets on revision full
+# The full stage sets FULL_OUT as well. This default serves the
+# prerequisites below when that file is read after this one.
+FULL_OUT ?= build/bgs_tile_full
+FULL_CHECKS := $(FULL_OUT)/checks
+FULL_LEFS := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach master,$(ECO_MACROS),$(PLATFORM)/lef/$(master).lef)
+full_check = $(PYTHON_EXE) flow/eco/check_eco.py --metal-only --macros "$(ECO_MACROS)" --lef "$(FULL_LEFS)" \
+  $(FULL_OUT)/start.def $(1) > $(FULL_CHECKS)/$(2).log 2>&1
 
-# A cell moved by exactly 5 um must pass. A cell moved by 6 um, an added
-# flop, an added port and a clock sink moved to another clock net must each
-# fail.
-check-eco-selftest: $(ECO_OUT)/6_final.odb
-	mkdir -p $(ECO_CHECKS)
+# Both checks run before either fails, so that both logs are printed.
+check-eco: $(ECO_OUT)/6_final.odb $(FULL_OUT)/6_final.odb
+	mkdir -p $(ECO_CHECKS) $(FULL_CHECKS)
+	status=0; \
+	$(call eco_check,--except $(ECO_CHECKS)/frozen_except.toml $(ECO_OUT)/start.def $(ECO_OUT)/6_final.def,eco) || status=1; \
+	cat $(ECO_CHECKS)/eco.log; \
+	$(call full_check,$(FULL_OUT)/6_final.def,eco) || status=1; \
+	cat $(FULL_CHECKS)/eco.log; \
+	test $$status -eq 0 && grep -q '^PASS every limit' $(ECO_CHECKS)/eco.log && grep -q '^PASS every limit' $(FULL_CHECKS)/eco.log \
+	  && ! grep -q '^FAIL' $(ECO_CHECKS)/eco.log $(FULL_CHECKS)/eco.log
+
+# A full copy must fail on its own line and on no other. A crash prints no
+# such line, so it fails the self-test too.
+full_bad = ! $(call full_check,$(FULL_CHECKS)/$(1).def,selftest_$(1)) \
+  && test "$$(grep '^FAIL [a-z_]*:' $(FULL_CHECKS)/selftest_$(1).log | cut -d: -f1)" = "FAIL $(2)" \
+  || (cat $(FULL_CHECKS)/selftest_$(1).log; false)
+
+# A round copy with a cell moved by exactly 5 um must pass. A cell moved by
+# 6 um, an added flop, an added port and a clock sink moved to another clock
+# net must each fail. The unchanged full copy must pass, and a full copy
+# with an added cell, a spare gate one site over, a cell in another
+# threshold flavour, a clock wire moved or a free spare's input on a signal
+# net must each fail.
+check-eco-selftest: $(ECO_OUT)/6_final.odb $(FULL_OUT)/6_final.odb
+	mkdir -p $(ECO_CHECKS) $(FULL_CHECKS)
 	$(PYTHON_EXE) flow/selftest/eco_defects.py $(ECO_OUT)/start.def $(ECO_OUT)/6_final.def $(ECO_CHECKS)
 	$(call eco_check,$(ECO_OUT)/start.def $(ECO_CHECKS)/moved_5um.def,selftest_moved_5um) || true
 	grep '^PASS displacement' $(ECO_CHECKS)/selftest_moved_5um.log
@@ -152,7 +177,15 @@ check-eco-selftest: $(ECO_OUT)/6_final.odb
 	grep '^FAIL ports' $(ECO_CHECKS)/selftest_added_port.log
 	! $(call eco_check,$(ECO_OUT)/start.def $(ECO_CHECKS)/clock_sink.def,selftest_clock_sink)
 	grep '^FAIL clock_tree' $(ECO_CHECKS)/selftest_clock_sink.log
-	@echo "check-eco-selftest: 5 um passes and every bad copy fails"
+	$(PYTHON_EXE) flow/selftest/eco_metal_defects.py $(FULL_OUT)/start.def $(FULL_OUT)/6_final.def $(FULL_CHECKS)
+	$(call full_check,$(FULL_CHECKS)/unchanged.def,selftest_unchanged) || (cat $(FULL_CHECKS)/selftest_unchanged.log; false)
+	grep '^PASS every limit' $(FULL_CHECKS)/selftest_unchanged.log
+	$(call full_bad,added,added)
+	$(call full_bad,spare_moved,moved)
+	$(call full_bad,resized,resized)
+	$(call full_bad,clock_wiring,clock_wiring)
+	$(call full_bad,untied_input,tied_inputs)
+	@echo "check-eco-selftest: 5 um and the unchanged full copy pass, and every bad copy fails"
 
 # The reference is the normalizer as it stood at netlist freeze, with the
 # round logic under BGS_ROUND and the full logic under BGS_FULL. Without a
