@@ -1,18 +1,19 @@
 # Hand-off views of every level and revision
 #
-#   make handoff                     base at every level, and round where build/bgs_tile_round exists
+#   make handoff                     base at every level, and round and full where their tiles exist
 #   make handoff HANDOFF_BUILD=DIR HANDOFF_OUT=DIR   from the databases in DIR, into another folder
 #   make handoff-level LEVEL=bgs_tile HANDOFF_REV=round   one level of one revision
 #
 # A level's views land in HANDOFF_OUT/REVISION/LEVEL/, with a MANIFEST of the
-# database that each file comes from. Revision round shares the unit with
-# base, and only its tile and top are written again.
+# database that each file comes from. Revisions round and full share the
+# unit with base, and only their tile and top are written again.
 
 HANDOFF_BUILD ?= build
 HANDOFF_OUT ?= build/handoff
 HANDOFF_REV ?= base
 HANDOFF_CPUS ?=
 HANDOFF_ROUND_TILE := $(HANDOFF_BUILD)/bgs_tile_round/6_final.odb
+HANDOFF_FULL_TILE := $(HANDOFF_BUILD)/bgs_tile_full/6_final.odb
 
 .PHONY: handoff handoff-level
 
@@ -26,10 +27,16 @@ ifneq ($(wildcard $(HANDOFF_ROUND_TILE)),)
 else
 	@echo "handoff: no $(HANDOFF_ROUND_TILE), so revision round is not written"
 endif
+ifneq ($(wildcard $(HANDOFF_FULL_TILE)),)
+	$(MAKE) handoff-level LEVEL=bgs_tile HANDOFF_REV=full
+	$(MAKE) handoff-level LEVEL=urchin_bgs HANDOFF_REV=full
+else
+	@echo "handoff: no $(HANDOFF_FULL_TILE), so revision full is not written"
+endif
 
 # sources of this level and revision
 HANDOFF_DIR := $(HANDOFF_OUT)/$(HANDOFF_REV)/$(LEVEL)
-HANDOFF_SOURCE := $(HANDOFF_BUILD)/$(LEVEL)$(if $(filter round/bgs_tile,$(HANDOFF_REV)/$(LEVEL)),_round)
+HANDOFF_SOURCE := $(HANDOFF_BUILD)/$(LEVEL)$(if $(filter round/bgs_tile full/bgs_tile,$(HANDOFF_REV)/$(LEVEL)),_$(HANDOFF_REV))
 HANDOFF_PARTITIONS := $(if $(filter urchin_bgs,$(LEVEL)),\
   $(HANDOFF_OUT)/$(HANDOFF_REV)/bgs_tile $(HANDOFF_OUT)/base/bgs_splat_slice)
 HANDOFF_CORNERS := SS TT FF
@@ -147,7 +154,8 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES)
 
 HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
 HANDOFF_WRITTEN := base/bgs_tile base/bgs_splat_slice base/urchin_bgs \
-  $(if $(wildcard $(HANDOFF_ROUND_TILE) $(HANDOFF_OUT)/round),round/bgs_tile round/urchin_bgs)
+  $(if $(wildcard $(HANDOFF_ROUND_TILE) $(HANDOFF_OUT)/round),round/bgs_tile round/urchin_bgs) \
+  $(if $(wildcard $(HANDOFF_FULL_TILE) $(HANDOFF_OUT)/full),full/bgs_tile full/urchin_bgs)
 
 .PHONY: handoff-check handoff-check-level handoff-check-selftest \
   handoff-check-read-back handoff-check-corners handoff-check-pins handoff-check-gds \
@@ -163,11 +171,11 @@ handoff-check: $(LIB)/.unpacked
 	echo "handoff-check: PASS, $(HANDOFF_WRITTEN)"
 
 # The partitions' own views are compared only in base, since the flow
-# writes none for the round tile. The round top's GDS has the round tile
-# merged in, so no flow GDS matches it.
+# writes none for the round and full tiles. The round and full tops' GDS
+# have their tiles merged in, so no flow GDS matches them.
 HANDOFF_COPIES := $(LEVEL).v=6_final.v $(LEVEL).spef=6_final.spef \
   $(if $(HANDOFF_PARTITIONS),,$(LEVEL).gds=6_final.gds) \
-  $(if $(HANDOFF_PARTITIONS)$(filter round,$(HANDOFF_REV)),,\
+  $(if $(HANDOFF_PARTITIONS)$(filter round full,$(HANDOFF_REV)),,\
     $(foreach view,$(LEVEL).lef $(notdir $(HANDOFF_LIBS) $(HANDOFF_SDCS)) \
       $(foreach corner,$(HANDOFF_CORNERS),$(LEVEL)_$(corner).latency),$(view)=views/$(view)))
 

@@ -1,21 +1,25 @@
 # Sign-off of every level from a clean checkout
 #
-#   make signoff          the flow to GDS, the views, the round tile, the
-#                         hand-off views, the signoff command at every
-#                         level of both revisions, and our own checks (the
-#                         top's scan shift, reset X and flat timing on the
-#                         round hierarchy too)
+#   make signoff          the flow to GDS, the views, the round and full
+#                         tiles, the hand-off views, signoff run --release
+#                         at every level of the three revisions, and our
+#                         own checks (the top's scan shift, reset X and
+#                         flat timing on the round and full hierarchies
+#                         too)
 #   make check-channels LEVEL=...           global-route overflow per channel
 #   make check-channels-selftest LEVEL=...  the same on a planted marker
 
 LEVELS := bgs_tile bgs_splat_slice urchin_bgs
 # the partitions first, then the top, which reads their records; a
 # suffix after the colon is the configuration's rev
-SIGNOFF_PARTITION_RUNS := bgs_tile bgs_splat_slice bgs_tile_round
+SIGNOFF_PARTITION_RUNS := bgs_tile bgs_splat_slice bgs_tile_round bgs_tile_full
 SIGNOFF_TOP_RUNS := urchin_bgs urchin_bgs:round
-SIGNOFF_LOGS := bgs_tile bgs_splat_slice bgs_tile_round urchin_bgs urchin_bgs_round
+SIGNOFF_LAST_RUNS := urchin_bgs:full
+SIGNOFF_LOGS := bgs_tile bgs_splat_slice bgs_tile_round bgs_tile_full urchin_bgs urchin_bgs_round urchin_bgs_full
+SIGNOFF_FLAGS ?= --release
 SIGNOFF_CORES ?= 7
-SIGNOFF_PARTITION_CORES ?= 4
+SIGNOFF_LAST_CORES ?= 14
+SIGNOFF_PARTITION_CORES ?= 3
 SIGNOFF_TOP_STAGGER ?= 900
 
 .PHONY: signoff signoff-flow signoff-run signoff-checks check-channels check-channels-selftest
@@ -42,31 +46,34 @@ check-channels-selftest:
 	@echo "check-channels-selftest: the planted marker fails the check"
 
 # the flow to GDS, partitions first, with their views for the top, the
-# round tile from the base tile, and the hand-off views of both revisions,
-# which the top's sign-off reads. The tile (then the round tile) and the
-# unit build side by side, on the thread counts set for that.
+# round tile from the base tile and the full tile from the round tile, and
+# the hand-off views of the three revisions, which the top's sign-off
+# reads. The tile (then the round and full tiles) and the unit build side
+# by side, on the thread counts set for that.
 signoff-flow:
 	status=0; \
-	( $(MAKE) final views LEVEL=bgs_tile && $(MAKE) eco-round ) & tile=$$!; \
+	( $(MAKE) final views LEVEL=bgs_tile && $(MAKE) eco-round && $(MAKE) eco-full ) & tile=$$!; \
 	$(MAKE) final views LEVEL=bgs_splat_slice || status=1; \
 	wait $$tile || status=1; \
 	test $$status -eq 0
 	$(MAKE) top-final
 	$(MAKE) handoff
 
-# The command's verdict is recorded for each level and mode. OPEN and FAIL
-# leave the rest of the run going, and the summary below reports them. The
-# three partition runs go side by side on SIGNOFF_PARTITION_CORES each,
-# then the top's two runs side by side on SIGNOFF_CORES each. One top run
-# peaks near 17 GB with its layout checks, so the two together stay inside
-# the machine's 47 GB only with nothing else beside them; their layout
-# rule check (354 windows, about 38,000 core-seconds each) sets the time.
-# The second top run starts SIGNOFF_TOP_STAGGER seconds after the first,
-# so that their largest sessions (about 12 GB each, in their first 45
-# minutes) don't peak together.
+# The command's verdict is recorded for each level and mode, from runs
+# with SIGNOFF_FLAGS (the release bars). OPEN and FAIL leave the rest of
+# the run going, and the summary below reports them. The four partition
+# runs go side by side on SIGNOFF_PARTITION_CORES each, then the top's
+# base and round runs side by side on SIGNOFF_CORES each, then its full run
+# alone on SIGNOFF_LAST_CORES. One top run peaks near 17 GB with its layout
+# checks, so two together stay inside the machine's 47 GB only with
+# nothing else beside them, and a third waits; their layout rule check
+# (354 windows, about 38,000 core-seconds each) sets the time. The second
+# top run starts SIGNOFF_TOP_STAGGER seconds after the first, so that their
+# largest sessions (about 12 GB each, in their first 45 minutes) don't peak
+# together.
 signoff_one = config=$${run%%:*}; rev=$${run\#$$config}; rev=$${rev\#:}; \
   log=build/signoff/$$config$${rev:+_$$rev}.log; \
-  signoff run signoff/$$config.toml -j $(1) $${rev:+-D rev=$$rev} > $$log 2>&1; \
+  signoff run signoff/$$config.toml -j $(1) $${rev:+-D rev=$$rev} $(SIGNOFF_FLAGS) > $$log 2>&1; \
   tail -n 1 $$log
 
 signoff_runs = pids=; delay=0; for run in $(1); do ( sleep $$delay; $(call signoff_one,$(2)) ) & \
@@ -76,6 +83,7 @@ signoff-run: signoff-flow
 	mkdir -p build/signoff
 	$(call signoff_runs,$(SIGNOFF_PARTITION_RUNS),$(SIGNOFF_PARTITION_CORES))
 	$(call signoff_runs,$(SIGNOFF_TOP_RUNS),$(SIGNOFF_CORES),$(SIGNOFF_TOP_STAGGER))
+	$(call signoff_runs,$(SIGNOFF_LAST_RUNS),$(SIGNOFF_LAST_CORES))
 
 signoff-checks: signoff-flow
 	status=0; \
@@ -95,8 +103,18 @@ signoff-checks: signoff-flow
 	$(MAKE) reset-x-check LEVEL=urchin_bgs NETLIST=$(TOP_OUT)/6_final.v \
 	  TILE_NETLIST=build/bgs_tile_round/6_final.v RESET_X_NAME=6_final_round || status=1; \
 	$(MAKE) flat-timing FLAT_TILE_DIR=build/bgs_tile_round FLAT_OUT=$(TOP_OUT)/flat_round || status=1; \
+	$(MAKE) scan-check LEVEL=urchin_bgs SCAN_DIR=$(TOP_OUT)/scan_full \
+	  SCAN_PARTITION_NETLISTS="build/bgs_tile_full/6_final.v build/bgs_splat_slice/6_final.v" || status=1; \
+	$(MAKE) reset-x-check LEVEL=urchin_bgs NETLIST=$(TOP_OUT)/6_final.v \
+	  TILE_NETLIST=build/bgs_tile_full/6_final.v RESET_X_NAME=6_final_full || status=1; \
+	$(MAKE) flat-timing FLAT_TILE_DIR=build/bgs_tile_full FLAT_OUT=$(TOP_OUT)/flat_full || status=1; \
 	$(MAKE) check-eco || status=1; \
+	$(MAKE) check-full-cone || status=1; \
+	$(MAKE) check-full-cone-selftest || status=1; \
 	$(MAKE) check-normalize-equiv || status=1; \
+	$(MAKE) gds-layers-full || status=1; \
+	$(MAKE) gds-layers-selftest || status=1; \
+	$(MAKE) handoff-check || status=1; \
 	test $$status -eq 0
 
 # The own checks run beside the partitions' sign-off runs (their largest
@@ -110,6 +128,7 @@ signoff: signoff-flow
 	wait $$checks; echo $$? > build/signoff/checks.rc
 	cat build/signoff/checks.log
 	$(call signoff_runs,$(SIGNOFF_TOP_RUNS),$(SIGNOFF_CORES),$(SIGNOFF_TOP_STAGGER))
+	$(call signoff_runs,$(SIGNOFF_LAST_RUNS),$(SIGNOFF_LAST_CORES))
 	@for log in $(SIGNOFF_LOGS); do tail -n 1 build/signoff/$$log.log; done
 	@echo "own checks: exit status $$(cat build/signoff/checks.rc)"
 	@test "$$(cat build/signoff/checks.rc)" = 0

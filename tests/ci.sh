@@ -93,12 +93,14 @@ collect
 # the tile through global placement, with its floorplan check and self-test
 step tile-flow make ci-flow
 
-# revision round: the patch applies to the base RTL, both normalizers equal
-# their frozen form, and the bench passes on the patched copy
+# revisions round and full: the patches apply, the three normalizers equal
+# their frozen form, and the bench passes on each patched copy
 step rtl-round make rtl-round
+step rtl-full make rtl-full
 step normalize-equiv make check-normalize-equiv
 step normalize-equiv-selftest make check-normalize-equiv-selftest
 step signoff-bgs_tile_round signoff_check signoff/bgs_tile_round.toml build/ci/bgs_tile_round --only design,bench
+step signoff-bgs_tile_full signoff_check signoff/bgs_tile_full.toml build/ci/bgs_tile_full --only design,bench
 
 # retimed RTL against its previous version
 step rtl-equivalence make rtl-equivalence EQUIVALENCE_OUT=build/ci/equivalence
