@@ -312,3 +312,153 @@ the keep setting they merge into six.
        pipeline has filled before a command can start the normalizer, the
        Jacobi lanes or the refill, which are the only readers.
      - ``rtl-equivalence`` (bank port, from the third cycle on)
+
+Revision full, metal-only change
+--------------------------------
+
+Revision full is made from the routed round tile with no cell added,
+removed, moved or resized. The plan below was written against round's
+target logic as its ECO left it (``round_cone.txt`` and the round tile's
+final netlist), and a netlist with the edits applied was simulated over
+all 2^23 values of the cone's inputs against the full rule before the
+routing stage was written.
+
+Round computes each target bit from the rounded value ``r = (Q2 + 1) >> 1``
+and two clamp signals, ``lo`` (``r < 64``) and ``hi`` (``r > 960``). Full
+needs ``r`` where round clamps, and 1023 where ``r`` reaches 1024, which
+happens only at ``Q2 = 2047``. Bits 7 to 9 are already right, because the
+lower clamp never sets them and round's upper clamp sets bits 6 to 9 as
+1023 does. The edits are:
+
+- Bit 6 of each target drops the lower clamp. The clamp's input to the
+  last OR (``eco_round_38144`` pin C for U, ``eco_round_38114`` pin B for V)
+  moves to a spare tie's net.
+- Bits 0 to 5 of each target keep round's last AND of the rounded bit
+  (the term cell), but its clamp enable becomes a copy of the weightless
+  enable. The gate that made the enable (``eco_round_38146`` for U,
+  ``eco_round_38117`` for V) gets the weightless register's ``QN`` on every
+  input, so that register drives five more pins on two gates (10 pins
+  before, 15 after) rather than the 24 that a direct connection would
+  add.
+- A spare AO22 per bit, used as an OR, adds the all-ones case (``Q2 =
+  2047``) to one input of the term cell. The term cell computes
+  ``x & y & enable``, where ``x & y`` is the rounded bit, and it now
+  reads ``x | all_ones`` in place of ``x``. At ``Q2 = 2047`` every ``y`` is
+  1 (``Q2[i+1] | carry`` for U, and there is no ``y`` for V and U bit 0),
+  so the bit is 1 there, and elsewhere ``all_ones`` is 0. V has
+  ``all_ones`` as a net already (the increment's carry out). For U it is
+  ``hi`` with the carry of ``Q2[6:0]``, from three spare NAND2s. The term
+  cells keep driving the word register's D nets, which are not touched.
+- Round's inverter of V's upper clamp (``eco_round_38116``) is left
+  without a load. It stays in place with its input on a spare tie's net
+  and its output free, as a free spare's is.
+
+That takes 15 of the 30 free spares (all 12 AO22 and 3 of the 7 NAND2),
+three tie connections, 41 rewired nets and 4 removed ones: the inverter's
+output and the three spare ties whose gates were all taken, whose outputs
+stay free. After it, the tile holds no free AO22, 4 NAND2, 10 XOR2 and 1
+INV spare. The word register keeps every pin on the same net and its D
+nets keep their wires. Its scan input, scan enable and clock are
+not touched, and the cone holds no reset (the ``$_SDFF`` in the register
+names is synthesis's name for the weightless select). The normalizer
+registers that feed the cone keep their cells and pins, but the
+weightless register's output net is rewired and routed again, and so is
+any held net that the router releases. Both kinds also feed a scan input
+of another register. No flop, port or clock cell changes.
+
+The router reroutes neighbours and clock trunks of the nets that it is
+given. So only the changed nets are routed, in a session where every other
+routed net is held as fixed special wiring, and their wires are then put
+into the database. A held signal net that blocks a changed one is released
+and routed again in another pass, and the record lists it. Clock nets are
+never released.
+
+A first form of the change had the AO22 drive the D net with
+``term | (all_ones & enable)`` and rerouted the twelve D nets to the
+register pins. With every other net held, sign-off found seven
+corner-spacing markers against held wires (one a clock leaf at a word
+register), so the form above was taken, which leaves the register pins'
+wiring alone.
+
+The plan and its scripts were read against the round tile's final netlist
+and the rule, and the edited netlist was simulated (``cone_check.py``) at
+every input value and at 30 chosen points. The rows below are that
+reading's findings and the cases that this change can break.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - ``Q2 + 1`` overflows 11 bits at ``Q2 = 2047``, where the rounded
+       value is 1024 and its low ten bits are 0. Round's clamp hides it;
+       full must give 1023. ``Q2 = 2046`` gives 1023 without saturation.
+     - serious
+     - The all-ones term in every bit 0 to 5, and round's upper clamp in
+       bits 6 to 9.
+     - ``check-full-cone`` (all 2^23 values), model ``test_full_edges``,
+       tile bench (targets at ``Q2 = 2047``), ``saturate``
+   * - F2
+     - The lower clamp is removed, so bits 0 to 6 must carry the rounded
+       value below 64, where round forced 64.
+     - serious
+     - Bit 6's clamp input tied low, bits 0 to 5 enabled by weightless
+       alone.
+     - ``check-full-cone``, tile bench (targets with ``Q2 < 127``),
+       ``edges``, ``refill``, ``geometry``
+   * - F3
+     - Scan and reset through the rewired cells. The word register's pins
+       and D nets are untouched, but ``_01070_`` (weightless ``QN``) is
+       routed again, and so is any held net that the router releases.
+       Such register outputs also feed a scan input.
+     - minor
+     - None needed beyond timing them in shift mode.
+     - full tile sign-off (shift mode), top scan flush and reset X on the
+       full hierarchy
+   * - F4
+     - The stage lifts dont_touch on the spares, ties and tie nets that it
+       changes, some of which still hold free spares.
+     - minor
+     - The start's dont_touch list is written before the edits and set
+       again on every cell and net left of it after the wires go in.
+     - ``6_final.log`` of the stage (count of cells and nets set again)
+   * - F5
+     - Fanout: weightless ``QN`` from 10 to 15 pins, and each all-ones net
+       drives both B pins of six AO22 (12 pins, on a NAND2x1 for U and on
+       round's NOR2x1 for V). The spares are picked by distance alone.
+     - minor
+     - None needed if timing and slew hold.
+     - ``eco_full.rpt`` (timing of start and result with the vias'
+       resistance in), full tile sign-off (``slack``, ``electrical``)
+   * - F6
+     - A held wire can block a spare's pin (in the first form, a held M2
+       wire of ``_01068_`` shorted with ``spare_21_AO22x1`` pin B2), and
+       the router does not hold corner spacing against held wires: in the
+       first form sign-off found seven corner-spacing markers on M2 and M3
+       against held wires, one a clock leaf at a word register.
+     - Release a blocking signal net for the next pass (clock nets never).
+       The OR in front of the term cells keeps the new wiring off the
+       register pins, where the clock wires run. A route that lets the
+       router move the signal nets near the change, with clock nets held,
+       was tried and left about 100 markers that no pass cleared.
+     - ``eco_full.rpt`` (passes and released nets), ``check-eco``
+       (``clock_wiring``), full tile sign-off (``routing``), which still
+       fails on five corner-spacing markers against held wires (open)
+   * - F7
+     - No antenna check in the stage, and no diode can be added.
+     - minor
+     - ``check_antennas`` on the final database in the stage.
+     - stage log, full tile sign-off (``antenna``)
+   * - F8
+     - The tied pairs and tie-low inputs are redundant logic, untestable
+       for stuck-at faults, and any pattern set made for round no longer
+       fits.
+     - minor
+     - None in this project, which has no pattern set. Scan flush is
+       checked.
+     - not covered

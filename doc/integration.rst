@@ -4,15 +4,15 @@ Urchin-BGS integration notes
 ``urchin_bgs`` reaches the ISP cluster as a hard block of 581.04 x 290.52 um.
 Inside it, four tiles (``bgs_tile``) and the splat-and-slice unit
 (``bgs_splat_slice``) are hardened partitions, and the top holds the bus
-slave, the sequencer and the stream edges. Two revisions ship, ``base`` and
-``round``. They differ only in the tile's normalizer (Urchin-BGS
-specification, Revisions), so the ports, outline and budgets below hold for
-both. The ports and registers are in the Urchin-BGS interface, and the
-arithmetic and budgets in the Urchin-BGS specification.
+slave, the sequencer and the stream edges. Three revisions ship, ``base``,
+``round`` and ``full``. They differ only in the tile's normalizer
+(Urchin-BGS specification, Revisions), so the ports, outline and budgets
+below hold for all three. The ports and registers are in the Urchin-BGS
+interface, and the arithmetic and budgets in the Urchin-BGS specification.
 
-These notes are for the team that places the block. The views of this
-release come from databases that are not signed off yet (Urchin-BGS README,
-Status).
+These notes are for the team that places the block. Which databases the
+views come from, and their sign-off, is in the Urchin-BGS README under each
+release.
 
 Placement in the cluster
 ------------------------
@@ -149,10 +149,11 @@ Hand-off views
 ``build/handoff/base/LEVEL/``, from the final databases in ``build/``.
 Where the routed round tile exists (``build/bgs_tile_round/6_final.odb``),
 it also writes ``build/handoff/round/bgs_tile/`` and
-``build/handoff/round/urchin_bgs/``. The round top is the base top's
-database, with its GDS merged from the round tile and its models written
-against the round tile's models. The unit is the same in both revisions and
-is delivered once, under ``base``.
+``build/handoff/round/urchin_bgs/``, and likewise ``full`` from
+``build/bgs_tile_full/6_final.odb``. The round and full tops are the base
+top's database, with the GDS merged from that revision's tile and the
+models written against that tile's models. The unit is the same in every
+revision and is delivered once, under ``base``.
 
 .. list-table::
    :header-rows: 1
@@ -344,3 +345,43 @@ every fault was caught:
 
 The checks read the views back and compare them with the build. They do
 not time the block or check its layout rules, which is the sign-off's job.
+
+Revision full
+-------------
+
+The full tile is the round tile with only its metal and via layers changed.
+Its cells, their places, the fill, the ports and the clock tree with its
+wiring are round's, so the placement of the block, its pins, abstract,
+budgets, clocks and supply are the same in all three revisions. Only the
+tile's normalizer computes another target (Urchin-BGS specification,
+Revisions), in logic that ends at registers inside the tile.
+
+The masks that full changes against round, as ``make gds-layers-full``
+lists them from the two streams, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - streams
+     - layers that differ
+   * - round and full tiles (``bgs_tile.gds``)
+     - M1 to M5, V1 to V4
+   * - round and full tops (``urchin_bgs.gds``, tiles merged in)
+     - M1 to M5, V1 to V4
+
+No layer below M1 differs. Among the views of the tile, the GDS, the
+netlist and the SPEF differ from round's. The abstract is the same file.
+The three models have the same pins and arcs, and their table values
+differ by under 1 ps, because new wires lie beside some clock and signal
+nets. The mean clock arrival is 0.5 ps later at SS (225.54 ps) and 0.2 ps
+later at FF. The top's own layout and netlist are the base top's in every
+revision, so for the top only the merged GDS and the models that read the
+tile's differ.
+
+A later metal-only change can reach only what has spare gates or gates to
+rewire. The tile holds spares only in its ECO region beside the
+normalizer's word register: of the 48 seeded there, round took 18 and full
+15, which leaves 10 XOR2, 4 NAND2 and 1 INV, and no AO22. The unit and the
+top have no spare gates. No level has a spare flop, so a metal-only change
+cannot add a register or a pipeline stage anywhere, and in the unit and the
+top it is limited to rewiring existing cells and ties.

@@ -68,22 +68,6 @@ foreach {name function pins} $expected {
   }
 }
 
-# word register bits of targets U and V, 0 to 5
-set bit_cells {
-  u 0 eco_round_38159
-  u 1 eco_round_38157
-  u 2 eco_round_38155
-  u 3 eco_round_38153
-  u 4 eco_round_38151
-  u 5 eco_round_38148
-  v 0 eco_round_38123
-  v 1 eco_round_38122
-  v 2 eco_round_38121
-  v 3 eco_round_38120
-  v 4 eco_round_38119
-  v 5 eco_round_38118
-}
-
 set touched [dict create]
 proc touch {net} {
   if {$net ne "NULL"} {
@@ -179,8 +163,6 @@ foreach pin {A1 A2 B} {
 foreach pin {B C} {
   reconnect eco_round_38117 $pin [$block findNet $weight_enable]
 }
-set enable(u) [$block findNet eco_round_net_19358]
-set enable(v) [$block findNet eco_round_net_19339]
 
 # All-ones detection (Q2 = 2047, the carry out of the increment). V has
 # it as a net. For U it is round's upper clamp (Q2 >= 1921) with the low
@@ -209,34 +191,45 @@ foreach pin {A B} {
 }
 [$nand findITerm Y] connect $all_ones(u)
 
-# Bits 0 to 5: the term cell keeps the rounded bit, now enabled by
-# weightless alone, and a spare AO22 adds the all-ones case:
-#   D = term | (all_ones & ~weightless)
-foreach {channel bit cell} $bit_cells {
+# Bits 0 to 5: the term cell, now enabled by weightless alone, keeps
+# driving the word register's D net, and a spare AO22 ORs the all-ones case
+# into one of its inputs:
+#   D = (x | all_ones) & y & ~weightless
+# where x & y is the rounded bit. At Q2 = 2047 every y is 1 (for U it is
+# Q2[i+1] | carry, for V and U bit 0 there is no y), so D is 1 there, and
+# elsewhere all_ones is 0. Neither the D nets nor the registers' pins are
+# touched, which keeps the new wiring off the register pins, where the
+# clock wires run.
+set or_pins {
+  u 0 eco_round_38159 B
+  u 1 eco_round_38157 A
+  u 2 eco_round_38155 A
+  u 3 eco_round_38153 A
+  u 4 eco_round_38151 A
+  u 5 eco_round_38148 A
+  v 0 eco_round_38123 A
+  v 1 eco_round_38122 A
+  v 2 eco_round_38121 A
+  v 3 eco_round_38120 A
+  v 4 eco_round_38119 A
+  v 5 eco_round_38118 A
+}
+foreach {channel bit cell pin} $or_pins {
   set term_inst [$block findInst $cell]
-  set d_net [[$term_inst findITerm Y] getNet]
-  set term_net [new_net eco_full_net_term_${channel}_$bit]
-  reconnect $cell Y $term_net
+  set x_net [[$term_inst findITerm $pin] getNet]
+  set or_net [new_net eco_full_net_or_${channel}_$bit]
+  reconnect $cell $pin $or_net
 
-  set flop ""
-  foreach iterm [$d_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set flop [$iterm getInst]
-    }
-  }
-  lassign [centre $term_inst] tx ty
-  lassign [centre $flop] fx fy
-  set spare [take_spare AO22x1 [list [expr {($tx + $fx) / 2}] [expr {($ty + $fy) / 2}]]]
-  [$spare findITerm A1] connect $term_net
-  [$spare findITerm A2] connect $term_net
+  set spare [take_spare AO22x1 [centre $term_inst]]
+  [$spare findITerm A1] connect $x_net
+  [$spare findITerm A2] connect $x_net
   [$spare findITerm B1] connect $all_ones($channel)
-  [$spare findITerm B2] connect $enable($channel)
-  [$spare findITerm Y] connect $d_net
-  touch $d_net
+  [$spare findITerm B2] connect $all_ones($channel)
+  [$spare findITerm Y] connect $or_net
+  touch $x_net
   touch $all_ones($channel)
-  touch $enable($channel)
-  puts [format "bit %s%d: %s term %s, %s at (%.2f, %.2f) onto %s" $channel $bit $cell [$term_net getName] \
-    [$spare getName] {*}[lmap c [centre $spare] {expr {$c / double($dbu)}}] [$d_net getName]]
+  puts [format "bit %s%d: %s/%s on %s, from %s at (%.2f, %.2f) of %s" $channel $bit $cell $pin [$or_net getName] \
+    [$spare getName] {*}[lmap c [centre $spare] {expr {$c / double($dbu)}}] [$x_net getName]]
 }
 
 # Round's inverter of V's upper clamp is left without loads. It stays in

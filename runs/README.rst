@@ -284,3 +284,14 @@ aside.
      - 991.2 (own cells)
      - 6,747
      - 14_release.rst
+   * - revision full, metal-only ECO on the routed round tile; SIGNOFF FAIL on ``routing``
+     - bgs_tile, full
+     - final
+     - +0.006 (sign-off's: +0.0056)
+     - 0.000
+     - +0.024 / +0.006
+     - not run
+     - 5 corner-spacing markers (sign-off ``routing``), DRC clean (40 windows)
+     - 4,669
+     - 31,019
+     - 15_full_eco.rst

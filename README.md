@@ -6,8 +6,9 @@ ISP. It splats a stream of luma, warped chroma and confidence into a
 it trilinearly at every luma pixel to return 20-bit chroma. It is built in
 ASAP7 at 1.0 GHz as a hierarchy of four tiles (`bgs_tile`), a
 splat-and-slice unit (`bgs_splat_slice`) and the top (`urchin_bgs`), with 40
-SRAM macros. It comes in two revisions: base, and round, the late rounding
-change made as a functional ECO on the routed base tile.
+SRAM macros. It comes in three revisions: base; round, the late rounding
+change made as a functional ECO on the routed base tile; and full, a
+full-range clamp made as a metal-only ECO on the routed round tile.
 
 ![routed top](runs/top_final.png)
 
@@ -17,6 +18,38 @@ the south edge, each with its eight SRAMs as gaps, the splat-and-slice
 unit north of them at the centre with its eight caches, and the top's own
 logic in the band above, with its slice and splat edge registers beside
 their pins on the east and west edges.
+
+## Release 1.1 (in progress)
+
+Release 1.1 adds revision full: it rounds half up as round does and
+saturates at 1023 in place of round's 64 to 960 clamp (Urchin-BGS
+specification, Revisions). It is `eco/full.patch` on the round copy of the
+RTL, and its tile is made from the routed round tile of release 1.0 by a
+metal-only ECO (`make eco-full`, `runs/15_full_eco.rst`). Release 1.1 is not
+declared yet: the clean-checkout `make signoff` of the three revisions with
+`--release` at every level has not been run. What stands at the commit that
+brings this section, on the working build (whose base and round databases
+are release 1.0's byte for byte):
+
+| item | result | run |
+|---|---|---|
+| full rule at every input value of the target cone | proved, 2^23 of 2^23 | `make check-full-cone` |
+| normalizers against their frozen form | base, round and full proved (6,566 of 6,566 points each) | `make check-normalize-equiv` |
+| model, cases, benches | `expect_full.hex` in every case; tile and top benches pass with `+rev=full` | `signoff ... --only bench` |
+| metal-only targets | 0 cells added, removed, resized or moved; fill unchanged; 15 of 30 free spares taken (12 AO22, 3 NAND2); no flop or port added; 871 of 871 clock nets with the same wiring | `make check-eco` |
+| masks changed | M1 to M5 and V1 to V4, in the tile and in the merged top; no layer below M1 | `make gds-layers-full` |
+| full tile timing, vias' resistance in | setup +6 ps at SS, hold +6 ps at FF, as round; word bits +349 ps | `eco_full.rpt` |
+| full tile sign-off | SIGNOFF FAIL, 28 passed: `routing` fails on 5 corner-spacing markers between new and held wires on M2 and M3 (one a clock leaf at a word register); `frozen` with `base_layers`, `drc` (40 windows), `lvs`, `equiv`, `rtl`, `slack`, `ir` and `mutants` (28 of 30, 18 of 20) pass | `signoff/bgs_tile_full.toml` |
+| full top sign-off | not run on the tile above; on the tile of the change's first form every check up to `mutants` passed (`drc`, `levels` and `record` not reached) | `urchin_bgs -D rev=full` |
+| full hierarchy, own checks | flat timing met at every mode and corner (func SS setup +4 ps, FF hold +2 ps), scan flush and reset X pass | `make flat-timing`, `scan-check`, `reset-x-check` |
+
+Open for release 1.1: the full tile's routing (the detailed router holds
+corner spacing only against wires that it may move, and the stage holds
+every unchanged wire as fixed special wiring so that no clock wire
+changes; `runs/15_full_eco.rst` lists the routes tried), the two full
+sign-off records, the release run itself with `--release` at every level
+of the three revisions and the sums of its files, and the README's
+declaration.
 
 ## Release 1.0
 
@@ -126,19 +159,23 @@ self-test, checks the committed test cases against their generator, runs
 the splat accumulator's block testbench, runs `signoff run --only
 lock,design,bench,coverage,mutants` at the three levels side by side, proves
 the retimed RTL against its previous version and the normalizer against
-its frozen form, applies the round patch and runs the bench on revision
-round, takes the tile through global placement with its floorplan check
+its frozen form in all three revisions, applies the round and full
+patches and runs the tile's design and bench checks on revisions round
+and full, takes the tile through global placement with its floorplan check
 and the check's self-test, runs `signoff run --early` on every level, and
 runs the four-state reset check on every synthesized netlist. Each proof
 and check of the project's own has a self-test on a bad input.
 
 `make signoff` is the full run: every level to GDS with the views, the
-round tile by ECO, the hand-off views, `signoff run` at the three
-partitions beside the own checks of `flow/README.rst` (floorplan, SLVT
-share, channel overflow, scan shift, reset X, flat timing, the ECO's
-limits), then at both hierarchies of the top. It runs longer than a
-working session on 15 cores and 47 GB; its sign-off part alone took three
-hours in the release run. `make handoff` writes the hand-off views of every
+round tile by ECO and the full tile by metal-only ECO, the hand-off views,
+`signoff run --release` at the four partition runs beside the own checks
+of `flow/README.rst` (floorplan, SLVT share, channel overflow, scan shift,
+reset X, flat timing, the ECOs' limits, the full cone's proof, the GDS
+layer lists, the hand-off views read back), then at the base and round
+hierarchies of the top side by side, then at the full one. It runs longer
+than a working session on 15 cores and 47 GB; its sign-off part alone took
+three hours in the release run of 1.0. At this commit the full tile's
+sign-off fails on `routing` (Release 1.1 above), so `make signoff` fails. `make handoff` writes the hand-off views of every
 level and revision, and `make handoff-check` reads them back (Urchin-BGS
 integration notes).
 
