@@ -124,6 +124,9 @@ are estimates.
   deck.
 - `u_east_edge.pixels_left[7]` meets hold by 0.26 ps at FF, with no
   margin.
+- The top's `rtl` check proves 4,027 of its 4,032 compare points. The
+  other five (`u_sequencer.area` bits) rest on 20,000 random cycles, not
+  on a proof.
 - The remaining mutant survivors stay with their reasons
   (`runs/09_mutant_survivors.rst`): tile 3, 9, 90 and 103, and the top's
   103 and 110 on `u_jacobi.fresh_valid`.
