@@ -95,7 +95,7 @@ $(OUT)/5_3_route.hash: $(OUT)/5_2_grt.hash FORCE
 	@$(STAMP) $@ $< flow/route.tcl $(BACKEND) $(OPENROAD_COMMON)
 
 $(OUT)/5_4_repair.hash: $(OUT)/5_3_route.hash FORCE
-	@$(STAMP) $@ $< flow/repair.tcl flow/extract.tcl $(BACKEND) $(OPENROAD_COMMON) $(SDC)
+	@$(STAMP) $@ $< flow/repair.tcl flow/reroute.tcl flow/extract.tcl $(BACKEND) $(OPENROAD_COMMON) $(SDC)
 
 $(OUT)/5_5_fix.hash: $(OUT)/5_4_repair.hash FORCE
 	@$(STAMP) $@ $< flow/fix.tcl flow/reroute.tcl flow/extract.tcl $(BACKEND) $(OPENROAD_COMMON) $(SDC)

@@ -4,7 +4,8 @@
 #   make rtl-full                      build/rtl_full: the round copy with eco/full.patch applied
 #   make eco-round                     the patch of build/bgs_tile/6_final.odb into build/bgs_tile_round
 #   make eco-round ECO_START=build/bgs_tile/4_place.odb   the same patch, placement only
-#   make check-eco                     round against the late change's limits, full against metal-only targets
+#   make check-eco                     round against the late change's limits
+#   make check-eco-full                full against the round tile as a metal-only change
 #   make check-eco-selftest            bad copies of both results, which must fail
 #   make check-normalize-equiv         the three normalizers against their form at netlist freeze, by proof
 #   make check-normalize-equiv-selftest   revisions held against the wrong form, which must fail
@@ -35,7 +36,7 @@ ECO_ENV := FLOW_THREADS=$(ECO_THREADS) FLOW_ROOT=$(CURDIR) FLOW_RTL=$(abspath $(
 eco_run = $(ECO_ENV) $(1) > $(ECO_OUT)/$(2).log 2>&1 || (tail -n 40 $(ECO_OUT)/$(2).log; false)
 eco_openroad = $(call eco_run,$(1) taskset -c $(ECO_CPUS) openroad -no_init -exit $(2),$(3))
 
-.PHONY: rtl-round rtl-full eco-round check-eco check-eco-selftest check-normalize-equiv check-normalize-equiv-selftest
+.PHONY: rtl-round rtl-full eco-round check-eco check-eco-full check-eco-selftest check-normalize-equiv check-normalize-equiv-selftest
 
 rtl-round: $(ROUND_RTL)/.patched
 
@@ -141,16 +142,21 @@ FULL_LEFS := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a
 full_check = $(PYTHON_EXE) flow/eco/check_eco.py --metal-only --macros "$(ECO_MACROS)" --lef "$(FULL_LEFS)" \
   $(FULL_OUT)/start.def $(1) > $(FULL_CHECKS)/$(2).log 2>&1
 
-# Both checks run before either fails, so that both logs are printed.
-check-eco: $(ECO_OUT)/6_final.odb $(FULL_OUT)/6_final.odb
-	mkdir -p $(ECO_CHECKS) $(FULL_CHECKS)
+# The round tile against the base tile (check-eco), and the full tile
+# against the round tile as a metal-only change (check-eco-full)
+check-eco: $(ECO_OUT)/6_final.odb
+	mkdir -p $(ECO_CHECKS)
 	status=0; \
 	$(call eco_check,--except $(ECO_CHECKS)/frozen_except.toml $(ECO_OUT)/start.def $(ECO_OUT)/6_final.def,eco) || status=1; \
 	cat $(ECO_CHECKS)/eco.log; \
+	test $$status -eq 0 && grep -q '^PASS every limit' $(ECO_CHECKS)/eco.log && ! grep -q '^FAIL' $(ECO_CHECKS)/eco.log
+
+check-eco-full: $(FULL_OUT)/6_final.odb
+	mkdir -p $(FULL_CHECKS)
+	status=0; \
 	$(call full_check,$(FULL_OUT)/6_final.def,eco) || status=1; \
 	cat $(FULL_CHECKS)/eco.log; \
-	test $$status -eq 0 && grep -q '^PASS every limit' $(ECO_CHECKS)/eco.log && grep -q '^PASS every limit' $(FULL_CHECKS)/eco.log \
-	  && ! grep -q '^FAIL' $(ECO_CHECKS)/eco.log $(FULL_CHECKS)/eco.log
+	test $$status -eq 0 && grep -q '^PASS every limit' $(FULL_CHECKS)/eco.log && ! grep -q '^FAIL' $(FULL_CHECKS)/eco.log
 
 # A full copy must fail on its own line and on no other. A crash prints no
 # such line, so it fails the self-test too.

@@ -254,6 +254,7 @@ set changed 0
 set rerouted 0
 set violations 0
 set margin_ns [expr {$fix_hold_margin / 1000.0}]
+file delete -force $out/${to}_congestion.rpt
 if {$near > 0 || [llength $clock_nets] > 0 || $setup < 0 || $hold < $margin_ns} {
   set states [cell_states $block]
   remove_fillers
@@ -275,11 +276,14 @@ if {$near > 0 || [llength $clock_nets] > 0 || $setup < 0 || $hold < $margin_ns} 
   place_changed_cells $block $states
   lassign [unroute_changed_nets $block $states] changed touched
   set rerouted [dict size $touched]
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/${to}_congestion.rpt
+  finish_congestion_report $out/${to}_congestion.rpt
   file delete -force $out/${to}_drc.rpt
   set violations [route_after_edit $block $out/$to.log $out/${to}_drc.rpt $route_end_iteration]
   filler_placement $fill_cells
   global_connect
+} else {
+  finish_congestion_report $out/${to}_congestion.rpt 0
 }
 check_placement -verbose
 check_level_supplies

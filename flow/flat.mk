@@ -79,8 +79,9 @@ ifeq ($(FLAT_REQUIRE_MET),1)
 endif
 
 # Each bad input must fail the target, and for its own reason: the tile
-# SPEF missing, and u_tile2 of the top netlist instantiating a module that
-# no netlist defines.
+# SPEF missing, u_tile2 of the top netlist instantiating a module that no
+# netlist defines, and a core period of 600 ps, whose setup misses must
+# fail FLAT_REQUIRE_MET=1.
 FLAT_SELFTEST := $(FLAT_OUT)/selftest
 flat_selftest = $(MAKE) --no-print-directory -f $(FLAT_MK) flat-timing FLAT_MODES=func FLAT_CORNERS=ss \
   FLAT_OUT=$(FLAT_SELFTEST)/$(1) $(2) > $(FLAT_SELFTEST)/$(1).log 2>&1
@@ -94,4 +95,8 @@ flat-timing-selftest: $(LIB)/.unpacked $(LIB)/.unpacked_tt
 	grep -q '^ bgs_tile_unlinked u_tile2 (' $(FLAT_SELFTEST)/unlinked.v
 	! $(call flat_selftest,link,FLAT_PARASITICS=none FLAT_TOP_NETLIST=$(FLAT_SELFTEST)/unlinked.v)
 	grep 'u_tile2 is bgs_tile_unlinked, not the bgs_tile netlist' $(FLAT_SELFTEST)/link/func_ss.log
-	@echo "flat-timing-selftest: both bad inputs fail the target"
+	sed 's/ ? 10000 : 1000}]$$/ ? 10000 : 600}]/' constraints/urchin_bgs.sdc > $(FLAT_SELFTEST)/fast_clock.sdc
+	grep -q '^set core_period .* : 600}]$$' $(FLAT_SELFTEST)/fast_clock.sdc
+	! $(call flat_selftest,slack,FLAT_REQUIRE_MET=1 FLAT_SDC="$(FLAT_SELFTEST)/fast_clock.sdc constraints/urchin_bgs_scan.sdc")
+	grep '^negative slack in func mode at ss' $(FLAT_SELFTEST)/slack.log
+	@echo "flat-timing-selftest: the three bad inputs fail the target"

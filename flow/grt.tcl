@@ -20,6 +20,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+file delete -force $out/5_2_congestion.rpt $out/5_2_congestion_after.rpt
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $out/5_2_congestion.rpt
 
@@ -46,6 +47,11 @@ repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $out/5_2_congestion_after.rpt
+if {![file exists $out/5_2_congestion_after.rpt]} {
+  set channel [open $out/5_2_congestion_after.rpt w]
+  puts $channel "# global route finished with no congested gcell"
+  close $channel
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing

@@ -1,6 +1,7 @@
 # Timing repair on the routed database, with extracted parasitics
 source $::env(FLOW_ROOT)/flow/level.tcl
 source $root/flow/checks.tcl
+source $root/flow/reroute.tcl
 
 read_db $out/5_3_route.odb
 read_level_timing_views
@@ -34,6 +35,7 @@ foreach inst [$block getInsts] {
 # 188 hold buffers, so it may finish with some overflow, which the
 # detailed router then has to clear.
 remove_fillers
+file delete -force $out/5_4_repair_congestion.rpt
 global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
@@ -65,7 +67,8 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $out/5_4_repair_congestion.rpt
+finish_congestion_report $out/5_4_repair_congestion.rpt
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that repair never touched, next to new cells. That cell's nets then lose

@@ -1,6 +1,22 @@
 # Edits on a routed database: only new and changed cells move, and only
 # their nets are routed again.
 
+# The router writes its congestion markers only when some gcell overflows,
+# and the channel check needs the file after every route. A stage that
+# routes nothing says so in the file.
+proc finish_congestion_report {file {routed 1}} {
+  if {$routed && [file exists $file]} {
+    return
+  }
+  set channel [open $file w]
+  if {$routed} {
+    puts $channel "# global route finished with no congested gcell"
+  } else {
+    puts $channel "# no global route in this stage"
+  }
+  close $channel
+}
+
 # Every cell's master and location, by name
 proc cell_states {block} {
   set states [dict create]

@@ -297,6 +297,7 @@ set added 0
 set changed 0
 set touched {}
 set violations 0
+file delete -force $out/5_6_flat_congestion.rpt
 if {[llength $insertions] > 0} {
   set states [cell_states $block]
   remove_fillers
@@ -343,13 +344,16 @@ if {[llength $insertions] > 0} {
   }
   place_changed_cells $block $states
   lassign [unroute_changed_nets $block $states] changed touched
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/5_6_flat_congestion.rpt
+  finish_congestion_report $out/5_6_flat_congestion.rpt
   file delete -force $out/5_6_flat_drc.rpt
   set violations [route_top_edit $block $out/5_6_flat.log $out/5_6_flat_drc.rpt $route_end_iteration]
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
   check_level_supplies
+} else {
+  finish_congestion_report $out/5_6_flat_congestion.rpt 0
 }
 
 set report [open $out/5_6_flat.rpt w]

@@ -189,6 +189,7 @@ proc delay_input_captures {block} {
 
 set states [cell_states $block]
 remove_fillers
+file delete -force $out/5_4_repair_congestion.rpt
 global_route -start_incremental -allow_congestion
 lassign [delay_input_captures $block] skewed skew_cells
 repair_design
@@ -200,7 +201,8 @@ repair_design
 repair_timing -hold -hold_margin $route_hold_margin
 place_changed_cells $block $states
 lassign [unroute_changed_nets $block $states] changed touched
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $out/5_4_repair_congestion.rpt
+finish_congestion_report $out/5_4_repair_congestion.rpt
 file delete -force $out/5_4_repair_drc.rpt
 set violations [route_top_edit $block $out/5_4_repair.log $out/5_4_repair_drc.rpt $route_end_iteration]
 

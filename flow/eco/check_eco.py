@@ -208,7 +208,15 @@ def round_limits(judge, args, units, start, result):
     flops_line(judge, start, result)
     ports_line(judge, start, result)
     macros_line(judge, start, result, set(args.macros.split()))
-    clock_tree_line(judge, start, result, args.clock)
+    clock_nets = clock_tree_line(judge, start, result, args.clock)
+
+    # The round ECO's route takes up clock wires too. The specification's
+    # ECO limits state this as a miss, so the figure is printed, not judged.
+    routed = [net for net in clock_nets if start.nets[net][1]]
+    rewired = sorted(net for net in clock_nets
+                     if net not in result.nets or start.nets[net][1] != result.nets[net][1])
+    print(f"MISS clock_wiring: {len(routed)} of {len(clock_nets)} clock nets routed in the start, "
+          f"{len(rewired)} with other wiring" + names(rewired))
 
     # the removed cells, as the sign-off configuration's frozen exceptions
     if args.except_file:
