@@ -26,10 +26,10 @@ SIGNOFF_FLAGS ?= --release
 SIGNOFF_TOP_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_CORES ?= 7
 SIGNOFF_LAST_CORES ?= 14
-SIGNOFF_PARTITION_CORES ?= 3
+SIGNOFF_PARTITION_CORES ?= 2
 SIGNOFF_TOP_STAGGER ?= 900
 
-.PHONY: signoff signoff-flow signoff-run signoff-checks signoff-checks-full check-channels check-channels-selftest
+.PHONY: signoff signoff-partitions signoff-flow signoff-run signoff-checks signoff-checks-partitions signoff-checks-top signoff-checks-full check-channels check-channels-selftest
 
 # Global-route overflow in each channel, judged on the last global route
 # before detailed routing and on every incremental route after it (the
@@ -64,32 +64,26 @@ check-channels-selftest:
 	grep 'absent.rpt is missing' $(CHANNEL_DIR)/checks/channels_missing.log
 	@echo "check-channels-selftest: the planted marker and the missing report fail the check"
 
-# the flow to GDS, partitions first, with their views for the top, the
-# round tile from the base tile and, with full, the full tile from the
-# round tile, and the hand-off views of the revisions, which the top's
-# sign-off reads. The tile (then the round and full tiles) and the unit build side
-# by side, on the thread counts set for that.
-signoff-flow:
+# The partitions to GDS with their views, the round tile from the base
+# tile and, with full, the full tile from the round tile. The tile (then
+# the round and full tiles) and the unit build side by side, on the thread
+# counts set for that.
+signoff-partitions:
 	status=0; \
 	( $(MAKE) final views LEVEL=bgs_tile && $(MAKE) eco-round $(if $(SIGNOFF_FULL),&& $(MAKE) eco-full) ) & tile=$$!; \
 	$(MAKE) final views LEVEL=bgs_splat_slice || status=1; \
 	wait $$tile || status=1; \
 	test $$status -eq 0
+
+# the whole flow: the partitions, the top and the hand-off views of the
+# revisions, which the top's sign-off reads
+signoff-flow: signoff-partitions
 	$(MAKE) top-final
 	$(MAKE) handoff
 
 # The command's verdict is recorded for each level and mode, from runs
 # with SIGNOFF_FLAGS (the release bars). OPEN and FAIL leave the rest of
-# the run going, and the summary below reports them. The four partition
-# runs go side by side on SIGNOFF_PARTITION_CORES each, then the top's
-# base and round runs side by side on SIGNOFF_CORES each, then its full run
-# alone on SIGNOFF_LAST_CORES. One top run peaks near 17 GB with its layout
-# checks, so two together stay inside the machine's 47 GB only with
-# nothing else beside them, and a third waits; their layout rule check
-# (354 windows, about 38,000 core-seconds each) sets the time. The second
-# top run starts SIGNOFF_TOP_STAGGER seconds after the first, so that their
-# largest sessions (about 12 GB each, in their first 45 minutes) don't peak
-# together.
+# the run going, and the summary at the end reports them.
 signoff_one = config=$${run%%:*}; rev=$${run\#$$config}; rev=$${rev\#:}; \
   log=build/signoff/$$config$${rev:+_$$rev}.log; \
   signoff run signoff/$$config.toml -j $(1) $${rev:+-D rev=$$rev} $(2) > $$log 2>&1; \
@@ -104,18 +98,31 @@ signoff-run: signoff-flow
 	$(call signoff_runs,$(SIGNOFF_TOP_RUNS),$(SIGNOFF_CORES),$(SIGNOFF_TOP_STAGGER),$(SIGNOFF_TOP_FLAGS))
 	$(call signoff_runs,$(SIGNOFF_LAST_RUNS),$(SIGNOFF_LAST_CORES),0,$(SIGNOFF_TOP_FLAGS))
 
-signoff-checks: signoff-flow
+# own checks of the partitions and the round tile
+signoff-checks-partitions: signoff-partitions
 	status=0; \
-	for level in $(LEVELS); do \
+	for level in bgs_tile bgs_splat_slice; do \
 	  $(MAKE) scan-check LEVEL=$$level || status=1; \
 	  $(MAKE) reset-x-check LEVEL=$$level || status=1; \
 	  $(MAKE) reset-x-check LEVEL=$$level NETLIST=build/$$level/6_final.v || status=1; \
 	  $(MAKE) check-slvt LEVEL=$$level || status=1; \
 	  $(MAKE) check-channels LEVEL=$$level || status=1; \
 	  $(MAKE) check-channels-selftest LEVEL=$$level || status=1; \
+	  $(MAKE) check-floorplan LEVEL=$$level || status=1; \
 	done; \
-	$(MAKE) check-floorplan LEVEL=bgs_tile || status=1; \
-	$(MAKE) check-floorplan LEVEL=bgs_splat_slice || status=1; \
+	$(MAKE) check-eco || status=1; \
+	$(MAKE) check-normalize-equiv || status=1; \
+	test $$status -eq 0
+
+# own checks of the top and the hierarchies
+signoff-checks-top: signoff-flow
+	status=0; \
+	$(MAKE) scan-check LEVEL=urchin_bgs || status=1; \
+	$(MAKE) reset-x-check LEVEL=urchin_bgs || status=1; \
+	$(MAKE) reset-x-check LEVEL=urchin_bgs NETLIST=build/urchin_bgs/6_final.v || status=1; \
+	$(MAKE) check-slvt LEVEL=urchin_bgs || status=1; \
+	$(MAKE) check-channels LEVEL=urchin_bgs || status=1; \
+	$(MAKE) check-channels-selftest LEVEL=urchin_bgs || status=1; \
 	$(MAKE) check-floorplan-top DB=$(TOP_OUT)/6_final.odb || status=1; \
 	$(MAKE) flat-timing FLAT_REQUIRE_MET=1 || status=1; \
 	$(MAKE) flat-timing-selftest || status=1; \
@@ -124,11 +131,11 @@ signoff-checks: signoff-flow
 	$(MAKE) reset-x-check LEVEL=urchin_bgs NETLIST=$(TOP_OUT)/6_final.v \
 	  TILE_NETLIST=build/bgs_tile_round/6_final.v RESET_X_NAME=6_final_round || status=1; \
 	$(MAKE) flat-timing FLAT_REQUIRE_MET=1 FLAT_TILE_DIR=build/bgs_tile_round FLAT_OUT=$(TOP_OUT)/flat_round || status=1; \
-	$(MAKE) check-eco || status=1; \
-	$(MAKE) check-normalize-equiv || status=1; \
 	$(if $(SIGNOFF_FULL),$(MAKE) signoff-checks-full || status=1;) \
 	$(MAKE) handoff-check || status=1; \
 	test $$status -eq 0
+
+signoff-checks: signoff-checks-partitions signoff-checks-top
 
 # revision full: its hierarchy, its metal-only targets, the cone's proof
 # and the masks that it changes
@@ -146,19 +153,29 @@ signoff-checks-full:
 	$(MAKE) gds-layers-selftest || status=1; \
 	test $$status -eq 0
 
-# The own checks run beside the partitions' sign-off runs (their largest
-# part, flat timing, is six one-thread sessions of about 2 GB for some
-# minutes a revision), and their log is printed after; the top's runs
-# follow alone.
-signoff: signoff-flow
+# The partitions' sign-off runs and own checks go beside the top's flow,
+# on SIGNOFF_PARTITION_CORES each. Then the top's base run starts beside
+# the top's own checks, and its round run when those end; one top run
+# peaks near 17 GB with its layout checks and the flat timing sessions
+# take about 2 GB each, so this keeps the machine's 47 GB. The full run
+# follows alone on SIGNOFF_LAST_CORES. Every log is printed at the end.
+signoff: signoff-partitions
 	mkdir -p build/signoff
-	$(MAKE) signoff-checks > build/signoff/checks.log 2>&1 & checks=$$!; \
+	( $(MAKE) top-final && $(MAKE) handoff ) > build/signoff/flow.log 2>&1 & flow=$$!; \
+	$(MAKE) signoff-checks-partitions > build/signoff/checks_partitions.log 2>&1 & checks=$$!; \
 	$(call signoff_runs,$(SIGNOFF_PARTITION_RUNS),$(SIGNOFF_PARTITION_CORES),0,$(SIGNOFF_FLAGS)); \
-	wait $$checks; echo $$? > build/signoff/checks.rc
-	cat build/signoff/checks.log
-	$(call signoff_runs,$(SIGNOFF_TOP_RUNS),$(SIGNOFF_CORES),$(SIGNOFF_TOP_STAGGER),$(SIGNOFF_TOP_FLAGS))
+	wait $$checks; echo $$? > build/signoff/checks_partitions.rc; \
+	wait $$flow; echo $$? > build/signoff/flow.rc
+	tail -n 20 build/signoff/flow.log
+	test "$$(cat build/signoff/flow.rc)" = 0
+	$(MAKE) signoff-checks-top > build/signoff/checks_top.log 2>&1 & checks=$$!; \
+	( $(call signoff_runs,urchin_bgs,$(SIGNOFF_CORES),0,$(SIGNOFF_TOP_FLAGS)) ) & base=$$!; \
+	wait $$checks; echo $$? > build/signoff/checks_top.rc; \
+	$(call signoff_runs,urchin_bgs:round,$(SIGNOFF_CORES),0,$(SIGNOFF_TOP_FLAGS)); \
+	wait $$base
 	$(call signoff_runs,$(SIGNOFF_LAST_RUNS),$(SIGNOFF_LAST_CORES),0,$(SIGNOFF_TOP_FLAGS))
+	cat build/signoff/checks_partitions.log build/signoff/checks_top.log
 	@for log in $(SIGNOFF_LOGS); do tail -n 1 build/signoff/$$log.log; done
-	@echo "own checks: exit status $$(cat build/signoff/checks.rc)"
-	@test "$$(cat build/signoff/checks.rc)" = 0
+	@echo "own checks: partitions exit status $$(cat build/signoff/checks_partitions.rc), top $$(cat build/signoff/checks_top.rc)"
+	@test "$$(cat build/signoff/checks_partitions.rc)" = 0 && test "$$(cat build/signoff/checks_top.rc)" = 0
 	@! grep -l '^SIGNOFF \(FAIL\|ERROR\)' $(foreach log,$(SIGNOFF_LOGS),build/signoff/$(log).log)
