@@ -71,9 +71,9 @@ flow.
      - The core reset acts four to six cycles after the port falls, and a
        start posted in the window completes OKAY and is dropped.
      - minor
-     - The edge at which the core reset acts is specified; a start completes
-       only on the core's acknowledge, with ERROR if the core reset comes
-       first.
+     - The edge at which the core reset acts is specified. A start
+       completes on the core's acknowledge, which tells whether the core
+       took it before its reset.
      - ``core_reset``: the reset swept over a pixel burst and a start
        handshake
    * - R8
@@ -150,9 +150,12 @@ flow.
        returns OKAY for a start that never runs. A done toggle cleared from
        1 raises a false interrupt.
      - serious
-     - Each received toggle passes two more destination flops than the other
-       domain's reset indication, and a reset seen meanwhile cancels the
-       event (ERROR for START, no DONE).
+     - The core reset leaves the acknowledge toggle alone, so the fabric
+       reads the core's answer. The done toggle in the fabric and the
+       request toggle in the core pass two more destination flops than the
+       sending domain's reset indication, and a reset seen meanwhile
+       cancels the event (no DONE, or no response to a START pending at a
+       fabric reset).
      - ``resets``: each reset in every cycle of the handshakes
 
 Splat write-back
@@ -441,6 +444,7 @@ reading's findings and the cases that this change can break.
        the router does not hold corner spacing against held wires: in the
        first form sign-off found seven corner-spacing markers on M2 and M3
        against held wires, one a clock leaf at a word register.
+     - serious
      - Release a blocking signal net for the next pass (clock nets never).
        The OR in front of the term cells keeps the new wiring off the
        register pins, where the clock wires run. A route that lets the

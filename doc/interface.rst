@@ -103,7 +103,8 @@ Streams
 Both pixel streams are valid/ready: a transfer takes place at a rising edge of
 ``core_clk`` at which both are high. Pixels are in raster order, line 0 first,
 pixel 0 of a line first. A frame has exactly ``32 cw x 24 ch`` pixels in each
-pass.
+pass. A source may change its data or drop valid before the transfer, since
+only the values at the edge of the transfer count.
 
 ``splat_ready`` is high only while the frame is in its splat pass and not all
 of its pixels have been accepted. It falls right after the last pixel of the
@@ -113,8 +114,9 @@ pixel per cycle, including updates of one vertex in consecutive cycles.
 ``slice_in_ready`` is high only while the frame is in its slice pass, the
 slice cache holds the row pair that the next pixel needs, and a credit is
 free. It falls after the last pixel of each row pair and after the last pixel
-of the frame. It rises when the refill of the next row is written, about 75
-cycles later.
+of the frame. It rises when the refill of the next row is written. When a
+credit is free, the next pixel can be transferred 78 cycles after the last
+pixel of a row pair.
 
 ``slice_out_valid`` stays high until the output is taken. The output holds 12
 pixels, so ``slice_out_ready`` may stay low for any time without loss, and
@@ -124,9 +126,11 @@ Latency. With ``slice_out_ready`` high, a pixel accepted at core edge ``n``
 is transferred out at edge ``n + 11``, counting rising edges of ``core_clk``.
 
 Throughput. With both valid and ``slice_out_ready`` held high, the splat pass
-takes exactly one cycle per pixel, and the slice pass one cycle per pixel plus
-the refills: 22 row changes of about 75 cycles each in a frame, counted from
-the first accepted slice pixel.
+takes exactly one cycle per pixel, and the slice pass one cycle per pixel
+plus 77 cycles at each of the frame's 22 row changes, counted from the first
+accepted slice pixel. These figures hold at every geometry. The first slice
+pixel can be transferred 1,867 cycles after the last splat pixel, plus 1,619
+cycles for each Jacobi iteration (819 with two lanes).
 
 Registers
 ---------
@@ -193,9 +197,9 @@ STATUS.BUSY and STATUS.CORE_RESET are the core's state seen through
 synchronizers, so they lag the core by up to three ``fabric_clk`` cycles.
 Reads and writes have no wait states, except a write to CTRL, which has at
 least one because the slave answers from a flop after it has seen the data.
-STATUS.CORE_RESET resets to 1 with ``hresetn``, so it reads 1 for the first
-two ``fabric_clk`` cycles after the fabric reset even when the core is out
-of reset, and a START in those cycles completes with ERROR.
+STATUS.BUSY and STATUS.CORE_RESET reset to 0 and 1 with ``hresetn``, so for
+the first two ``fabric_clk`` cycles after the fabric reset they read 0 and 1
+whatever the core's state, and a START in those cycles completes with ERROR.
 
 Start. A write of 1 to CTRL.START waits (``hreadyout`` low) until the core
 answers, for about ten ``fabric_clk`` cycles, and then completes:
@@ -213,17 +217,18 @@ answers, for about ten ``fabric_clk`` cycles, and then completes:
      - ERROR, after the same wait as an OKAY start
      - none; the running frame goes on
    * - STATUS.CORE_RESET is 1 when the write's address phase is sampled
-     - ERROR
+     - ERROR after one wait state
      - none
-   * - the core reset reaches the fabric while the start waits, before the
-       core's acknowledge
-     - ERROR
+   * - a core reset takes effect before the core accepts the start (the core
+       samples the request from edge ``E0 + 3`` on, see Resets)
+     - ERROR, after the same wait as an OKAY start
      - none
    * - the core accepts the start and the core reset takes effect after it
+       (the core samples the request at or before edge ``E0 + 2``)
      - OKAY
      - the frame starts and the reset abandons it
    * - CELL_W or CELL_H outside 2 to 64
-     - ERROR
+     - ERROR after one wait state
      - none
    * - a write of 0 to CTRL.START
      - OKAY
@@ -235,8 +240,9 @@ samples GEOMETRY, LAMBDA and ITERATIONS when it accepts the start. Writes to
 them at any other time, during a frame too, apply to the next frame only.
 
 Frame end. When the last slice output of a frame has been transferred,
-BUSY falls and, two to four ``fabric_clk`` cycles later, IRQ_STATUS.DONE is
-set. A DONE write in the same cycle as a frame end leaves DONE set.
+BUSY falls in the core, and IRQ_STATUS.DONE reads 1 one to three
+``fabric_clk`` cycles after STATUS.BUSY first reads 0. A DONE write in the
+same cycle as a frame end leaves DONE set.
 
 Resets
 ------
@@ -249,8 +255,9 @@ Resets
      - what it resets
    * - ``core_rst_n`` low
      - 16 ``core_clk`` cycles, and at least 8 ``fabric_clk`` rising edges
-     - every core register of the top and the partitions; the core halves of
-       the crossings. Memory contents are not cleared.
+     - every core register of the top and the partitions except the core
+       half of the start handshake, and the fabric's done receiver. Memory
+       contents are not cleared.
    * - ``hresetn`` low
      - 4 ``fabric_clk`` cycles, and at least 8 ``core_clk`` rising edges
      - every fabric register, the registers to their reset values; the core
@@ -265,18 +272,23 @@ from ``E0 + 5``. A frame in progress is abandoned: no further output, no
 DONE. Pixels accepted before ``E0 + 3`` are dropped. The fabric registers
 keep their values. STATUS.CORE_RESET reads 1 within three ``fabric_clk``
 cycles of ``E0 + 3`` and until at most six ``fabric_clk`` cycles after the
-port rises. A start pending or issued in that time completes with ERROR.
+port rises. A START written in that time is refused at once, and one that
+already waits when the core reset comes completes on the core's answer (see
+Start).
 After the release both streams stay not ready until a new start.
 
 Fabric reset alone. At the first ``fabric_clk`` edge at which ``hresetn``
 is sampled low, the registers take their reset values, ``irq`` falls and a
 pending start is dropped without a response (AHB-Lite resets the master
 too). If the core had already accepted that start, its frame runs, so after
-a fabric reset during a start the master reads STATUS.BUSY to learn whether
-a frame runs. The first transfer whose address phase is sampled at the first edge
-with ``hresetn`` high is served. The core sequencer is not reset: a frame in
-progress runs to its end, and its DONE event is dropped if it arrives during
-the reset. BUSY reads the core's state as before.
+a fabric reset during a start the master reads STATUS, once CORE_RESET reads
+0, to learn from BUSY whether a frame runs. The first transfer whose address
+phase is sampled at the first edge with ``hresetn`` high is served. The core
+sequencer is not reset, so a frame in progress runs to its end. The fabric
+reset clears IRQ_STATUS.DONE, and no frame that ends before ``hresetn``
+rises sets it afterwards. One that ends within three ``core_clk`` cycles
+after the rise may not set it either. From the third ``fabric_clk`` cycle
+BUSY reads the core's state as before.
 
 Both resets together act as each does alone. After both, the block is in the
 state it has after power-up and reset.
@@ -309,8 +321,9 @@ Cases where requests meet
    * - ``core_rst_n`` and ``hresetn`` together
      - both domains reset; as after power-up
    * - a reset in any cycle of a start or done handshake
-     - both halves return to idle; a pending start gets ERROR (core reset) or
-       no response (fabric reset), a done event in flight is dropped
+     - a done event in flight is dropped. A pending start gets no response
+       at a fabric reset, and at a core reset OKAY or ERROR as the core
+       answers it (see Start).
 
 Partition ports
 ---------------

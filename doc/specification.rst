@@ -276,7 +276,7 @@ The corners are ``i = min(floor(gx), 30)``, ``j = min(floor(gy), 22)``,
     if i > 30: i = 30, fx = 256
 
 and likewise ``fy`` with ``ch``, ``Rh`` and the grid row limit 22. The
-product can be one below the exact fraction (127 for 128 at ``cw = 3``),
+product can be one below the exact fraction (63 for 64 at ``cw = 6``),
 which the model follows. For luma,
 ``k = min(max(L - 64, 0) >> 7, 6)`` and ``fz = min(256, 2 * max(0, L - 64 -
 128 k))``. The reciprocals ``Rw`` and ``Rh`` are computed once per frame by
@@ -426,15 +426,20 @@ core reset ``core_rst_n`` is asynchronous at the port. It passes a two-flop
 synchronizer and a distribution register in the top, so it takes effect at
 the third ``core_clk`` edge after the first edge at which the port is
 sampled low, and the partitions receive it one register stage later. Each
-domain also receives the other's reset through a synchronizer, so both
-halves of every crossing return to idle when either domain is reset. Every
-clock gate is forced open while its domain's reset is asserted, so gated
-registers take their reset values.
+domain also receives the other's reset through a synchronizer. Every clock
+gate is forced open while its domain's reset is asserted, so gated registers
+take their reset values.
 
-Each received toggle of the start and done handshakes passes two more
-destination flops than the reset of the sending domain. A reset of the
-sender that clears its toggle is therefore seen before the cleared toggle
-is, and cancels the event instead of completing it. The exact behaviour of
+The fabric reset returns both halves of the start and done handshakes to
+idle, and the core reset those of the done handshake. The request toggle in
+the core and the done toggle in the fabric each pass two more destination
+flops than the sending domain's reset indication. A reset of the sender that
+clears its toggle is therefore seen before the cleared toggle is, and
+cancels the event instead of completing it. The core reset leaves the start
+handshake alone, so a start completes across it. The core answers every
+start request that it samples, also in reset, and accepts it only when it is
+out of reset and the sequencer is idle. The fabric completes the start on
+that answer, with OKAY when the core accepted it. The exact behaviour of
 each reset at the ports, and the minimum lengths, are in the interface
 document.
 
@@ -687,7 +692,11 @@ routed base tile that it starts from:
      - same instances, masters, places and orientations
    * - clock tree
      - same cells in the same places, and every clock net with the same
-       sinks
+       sinks and the same wiring
+
+The round tile misses the wiring part of the clock tree limit, because its
+ECO's route rerouted the wires of 16 clock nets, with their cells and sinks
+unchanged.
 
 Revision ``full`` is the patch ``eco/full.patch`` applied to the round copy,
 since it keeps round's increment and replaces only the clamp. The full tile

@@ -121,4 +121,4 @@ reason = "the bus reset reaches the core domain through a two-flop synchronizer,
 [[crossing]]
 scheme = "reset"
 from = ["g_tile_stage[0].u_ctl_stage.rst_n"]
-reason = "the synchronized core reset reaches the fabric domain through a two-flop synchronizer, so both halves of every crossing return to idle"
+reason = "the synchronized core reset reaches the fabric domain through a two-flop synchronizer, for STATUS.CORE_RESET and the done handshake"

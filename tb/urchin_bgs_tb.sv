@@ -32,6 +32,8 @@ module urchin_bgs_tb;
   localparam int MAX_ERRORS = 12;
   localparam int BUS_WAIT_LIMIT = 64;
   localparam int OUT_LOW_CYCLES = 20;
+  localparam int SWEEP_OFFSETS = 64;
+  localparam int SWEEP_MARGIN = 6;
   localparam logic [63:0] EMPTY_WORD = '1;
 
   // bus outcomes
@@ -381,7 +383,7 @@ module urchin_bgs_tb;
   int slice_accepted = 0;
   int slice_left = 0;
   bit splat_seen = 1'b0;
-  bit splat_rose = 1'b0;
+  bit splat_ready_since_start = 1'b0;
   bit slice_seen = 1'b0;
   bit refill_pending = 1'b0;
   int refill_edge = 0;
@@ -405,7 +407,6 @@ module urchin_bgs_tb;
 
   // core reset as seen at the port
   int core_reset_e0 = 1;
-  int core_reset_effect_fabric = 0;
   bit core_checks_on = 1'b0;
   bit core_rules_off = 1'b0;
 
@@ -434,7 +435,6 @@ module urchin_bgs_tb;
     slice_accepted = 0;
     slice_left = 0;
     splat_seen = 1'b0;
-    splat_rose = 1'b0;
     slice_seen = 1'b0;
     refill_pending = 1'b0;
     first_splat_edge = 0;
@@ -602,7 +602,6 @@ module urchin_bgs_tb;
     logic [19:0] wanted;
     edge_number = core_posedges + 1;
 
-    if (edge_number == core_reset_e0 + 3) core_reset_effect_fabric = fabric_posedges;
     if (edge_number == core_reset_e0 + 4) begin
       if (fr_armed && !fr_finished) fr_abandoned = 1'b1;
       disarm_frame();
@@ -613,6 +612,10 @@ module urchin_bgs_tb;
 
     drive_streams();
 
+    // Kept over resets and cleared only by the next START, so a frame that
+    // a core reset abandons still counts against its START.
+    if (splat_ready === 1'b1) splat_ready_since_start = 1'b1;
+
     if (core_checks_on && !core_rules_off) begin
       outstanding = slice_accepted - slice_left;
 
@@ -622,7 +625,6 @@ module urchin_bgs_tb;
           fail($sformatf("splat_ready is high outside a splat pass (%0d of %0d pixels taken, frame %s)", splat_accepted,
                          fr_pixels, fr_armed ? "running" : "not started"));
         splat_seen = 1'b1;
-        splat_rose = 1'b1;
       end else if (fr_armed && splat_seen && splat_accepted < fr_pixels) begin
         fail($sformatf("splat_ready fell after %0d of %0d pixels", splat_accepted, fr_pixels));
         splat_seen = 1'b0;
@@ -821,6 +823,15 @@ module urchin_bgs_tb;
     return item.sel && item.trans[1] && item.size == 3'd2 && item.addr[1:0] == 2'b00 && item.addr <= REG_ITERATIONS;
   endfunction
 
+  function automatic bit is_start(transfer_t item);
+    return served(item) && item.write && item.addr == REG_CTRL && item.wdata[0];
+  endfunction
+
+  // A response's wait states, without the first cycle of an ERROR
+  function automatic int response_waits(transfer_t item);
+    return item.outcome == ERROR ? item.waits - 1 : item.waits;
+  endfunction
+
   function automatic void transfer_done(transfer_t item);
     if (item.outcome == OKAY && !served(item))
       fail($sformatf("%s of 0x%03h with hsize %0d got OKAY, expected ERROR", item.write ? "write" : "read", item.addr,
@@ -840,7 +851,7 @@ module urchin_bgs_tb;
         irq_free_until = fabric_posedges + 1;
       end
     end
-    if (item.outcome == OKAY && item.write && item.addr == REG_CTRL && item.wdata[0] && item.waits > start_waits_max)
+    if (item.outcome == OKAY && is_start(item) && item.waits > start_waits_max)
       start_waits_max = item.waits;
   endfunction
 
@@ -918,7 +929,10 @@ module urchin_bgs_tb;
       else hwdata = rand32();
       other_phase = data >= 0 && !bus_list[data].sel;
       other_hreadyout = !(other_phase && other_wait_left > 0);
-      if (next < count && bus_list[next].address_edge == 0) bus_list[next].address_edge = fabric_posedges + 1;
+      if (next < count && bus_list[next].address_edge == 0) begin
+        bus_list[next].address_edge = fabric_posedges + 1;
+        if (is_start(bus_list[next])) splat_ready_since_start = 1'b0;
+      end
       @(negedge fabric_clk);
       ready_seen = hready;
       resp_seen = hresp;
@@ -1247,10 +1261,9 @@ module urchin_bgs_tb;
   task automatic start_body(input int f, output int outcome);
     arm_frame(f);
     bus_write(REG_CTRL, 32'd1, outcome);
-    if (outcome != OKAY) begin
-      if (splat_seen) fail($sformatf("splat_ready rose for a START that got %s", outcome_name(outcome)));
-      disarm_frame();
-    end
+    if (outcome == ERROR && splat_ready_since_start)
+      fail($sformatf("splat_ready rose for a START that got ERROR (splat pixels taken: %0d)", splat_accepted));
+    if (outcome != OKAY) disarm_frame();
   endtask
 
   task automatic start_okay_body(int f);
@@ -1819,12 +1832,99 @@ module urchin_bgs_tb;
     print_frame(f);
   endtask
 
+  // STARTs against a core reset, one per reset offset, for judging a sweep
+  int swept_offset [$];
+  int swept_outcome [$];
+  int swept_waits [$];
+  int swept_taken [$];
+  int swept_first [$];
+  int swept_earliest [$];
+
+  // The request toggle flips once the slave has seen the START's data, at
+  // the end of the first data-phase cycle, and passes four core flops
+  // (Urchin-BGS specification, Clocks and resets). The core therefore
+  // samples it at data_core + 4 at the earliest, data_core being the first
+  // core edge after that fabric edge, and OKAY needs E0 >= data_core + 2.
+  function automatic void record_start(int offset, transfer_t item, int address_core, int data_core);
+    swept_offset.push_back(offset);
+    swept_outcome.push_back(item.outcome);
+    swept_waits.push_back(response_waits(item));
+    swept_taken.push_back(splat_accepted);
+    swept_first.push_back(splat_accepted > 0 ? first_splat_edge - address_core : -1);
+    swept_earliest.push_back(data_core + 2 - address_core);
+  endfunction
+
+  // Every START of a sweep has the same timing against both clocks, so the
+  // core samples each request at the same edge after the address phase.
+  // The outcome then turns from ERROR to OKAY once as the reset moves later,
+  // every response comes after the same wait, and an OKAY frame takes one
+  // splat pixel per cycle from the edge at which the last START's frame
+  // took its first, up to E0 + 3. ERROR with a frame is judged per START.
+  function automatic void judge_start_sweep(string sweep);
+    int last;
+    int ready_cycle;
+    int waits;
+    int expected;
+    int okay_from;
+    string early;
+    string turned;
+    string waited;
+    string pixels;
+    last = swept_outcome.size() - 1;
+    if (last < 0 || swept_outcome[last] != OKAY || swept_first[last] < 0) begin
+      fail($sformatf("%s: the last START did not get OKAY and run its frame", sweep));
+    end else begin
+      ready_cycle = swept_first[last];
+      waits = swept_waits[last];
+      okay_from = -1;
+      early = "";
+      turned = "";
+      waited = "";
+      pixels = "";
+      for (int i = 0; i <= last; i++) begin
+        if (swept_waits[i] != waits) waited = {waited, $sformatf(" %0d (%0d)", swept_offset[i], swept_waits[i])};
+        if (swept_outcome[i] == OKAY && swept_offset[i] < swept_earliest[i])
+          early = {early, $sformatf(" %0d", swept_offset[i])};
+        if (swept_outcome[i] == ERROR && okay_from >= 0) turned = {turned, $sformatf(" %0d", swept_offset[i])};
+        if (swept_outcome[i] == OKAY) begin
+          if (okay_from < 0) okay_from = swept_offset[i];
+          expected = swept_offset[i] + 3 - ready_cycle + 1;
+          if (expected < 0) expected = 0;
+          if (swept_taken[i] != expected || (expected > 0 && swept_first[i] != ready_cycle))
+            pixels = {pixels, $sformatf(" %0d (%0d from cycle %0d, expected %0d)", swept_offset[i], swept_taken[i],
+                                        swept_first[i], expected)};
+        end
+      end
+      if (waited != "")
+        fail($sformatf("%s: START waited other than the last START's %0d cycles, with the reset at cycle (waits)%s",
+                       sweep, waits, waited));
+      if (early != "")
+        fail($sformatf("%s: START got OKAY with the reset at cycles%s, before the core can sample it", sweep, early));
+      if (turned != "")
+        fail($sformatf("%s: START got ERROR with the reset at cycles%s, later than one that got OKAY", sweep, turned));
+      if (pixels != "")
+        fail($sformatf("%s: OKAY frames took splat pixels other than from cycle %0d on, with the reset at cycle%s",
+                       sweep, ready_cycle, pixels));
+      $display("%s: %0d STARTs, OKAY from reset cycle %0d, splat_ready from cycle %0d, wait states %0d", sweep,
+               last + 1, okay_from, ready_cycle, waits);
+    end
+    swept_offset.delete();
+    swept_outcome.delete();
+    swept_waits.delete();
+    swept_taken.delete();
+    swept_first.delete();
+    swept_earliest.delete();
+  endfunction
+
   // START, and a minimum-length reset whose first sampled edge comes a given
   // number of core cycles after the START's address phase. Kind 0 is the
   // core reset, 1 the bus reset, 2 both.
   task automatic handshake_reset(int f, int kind, int offset);
     int outcome;
     int address_edge;
+    int address_core;
+    int data_core;
+    transfer_t start_transfer;
     bit reset_fell;
     logic [31:0] status;
     streams_steady();
@@ -1835,25 +1935,21 @@ module urchin_bgs_tb;
     bus_align();
     address_edge = fabric_posedges + 1;
     reset_fell = 1'b0;
-    core_reset_effect_fabric = 1 << 30;
     fork
       begin
         bus_write(REG_CTRL, 32'd1, outcome);
+        start_transfer = bus_list[0];
         if (outcome == OKAY && kind == 0) begin
-          if (reset_fell && bus_list[0].done_edge > core_reset_effect_fabric + 5)
-            fail($sformatf("START got OKAY %0d fabric cycles after the core reset took effect",
-                           bus_list[0].done_edge - core_reset_effect_fabric));
           reg_read(REG_STATUS, status);
           if (!status[0] && (!reset_fell || core_posedges < core_reset_e0 + 3))
             fail("STATUS.BUSY reads 0 in the access after an OKAY START");
         end
       end
       begin
-        int first_core;
         int fabric_at_fall;
         while (fabric_posedges < address_edge) @(negedge core_clk);
-        first_core = core_posedges + 1;
-        while (core_posedges + 1 < first_core + offset) @(negedge core_clk);
+        address_core = core_posedges + 1;
+        while (core_posedges + 1 < address_core + offset) @(negedge core_clk);
         if (kind == 1) begin
           fabric_reset_pulse(FABRIC_RESET_FABRIC_CYCLES, FABRIC_RESET_CORE_EDGES);
         end else begin
@@ -1870,11 +1966,20 @@ module urchin_bgs_tb;
           end
         end
       end
+      begin
+        wait (fabric_posedges == address_edge + 1);
+        data_core = core_posedges + 1;
+      end
     join
     $display("reset kind %0d at core cycle %0d of START: %s, frame %0sstarted", kind, offset, outcome_name(outcome),
-             splat_rose ? "" : "not ");
+             splat_ready_since_start ? "" : "not ");
+    if (start_transfer.address_edge != address_edge)
+      fail_stop("the START's address phase came later than the reset assumed");
     if (kind == 1 && outcome == ERROR) fail("START got ERROR because of a bus reset");
-    if (outcome == ERROR && splat_seen) fail("a START that got ERROR started a frame");
+    if (outcome == ERROR && splat_ready_since_start)
+      fail($sformatf("START got ERROR with reset kind %0d at core cycle %0d, but splat_ready rose (pixels taken: %0d)",
+                     kind, offset, splat_accepted));
+    if (kind == 0) record_start(offset, start_transfer, address_core, data_core);
     if (kind != 0) check_reset_values();
     if (kind == 1) begin
       finish_maybe_started(f);
@@ -1976,8 +2081,9 @@ module urchin_bgs_tb;
   endtask
 
   // The core reset swept over a pixel burst at the end of grid row 0 and
-  // over a start handshake, a START swept over the release, and a reset one
-  // pixel into a cell before a frame that reads the first dither values
+  // over a start handshake, a START swept over the release, a reset one
+  // pixel into a cell before a frame that reads the first dither values, and
+  // the reset swept over the core's taking of a START with a pixel on offer
   task automatic test_core_reset();
     int f;
     int outcome;
@@ -2017,6 +2123,7 @@ module urchin_bgs_tb;
     end
 
     for (int offset = 0; offset < 2 * start_waits_max + 8; offset++) handshake_reset(f, 0, offset);
+    judge_start_sweep("core reset in a START handshake");
 
     // START in each fabric cycle after the release; the release itself is
     // put at a fabric drive time, away from core edges
@@ -2032,7 +2139,10 @@ module urchin_bgs_tb;
       core_release_fabric_edge = fabric_posedges;
       if (offset > 0) bus_idle(offset);
       start_frame(f, outcome);
-      $display("START in fabric cycle %0d after the core reset release: %s", offset + 1, outcome_name(outcome));
+      $display("START in fabric cycle %0d after the core reset release: %s (wait states: %0d)", offset + 1,
+               outcome_name(outcome), response_waits(bus_list[0]));
+      if (outcome == ERROR && response_waits(bus_list[0]) != 1)
+        fail($sformatf("START refused in core reset after %0d wait states, not one", response_waits(bus_list[0])));
       if (outcome == OKAY) begin
         wait_frame();
         if (fr_abandoned) fail_stop("frame abandoned");
@@ -2067,6 +2177,71 @@ module urchin_bgs_tb;
     run_frame(f, 1'b0);
     print_frame(f);
     check_frame_shape(f);
+
+    start_reset_sweep(0);
+  endtask
+
+  // START against a core reset whose first sampled edge moves one core cycle
+  // per START, from the first core edge after the address phase until the
+  // reset falls well after an OKAY, with a splat pixel on offer. Each START
+  // goes through start_body, so its own ERROR check sees every frame that
+  // rose before the response.
+  task automatic start_reset_sweep(int f);
+    int response;
+    int answered_edge;
+    int address_edge;
+    int address_core;
+    int data_core;
+    int fabric_at_fall;
+    bit ready_at_response;
+    bit well_after;
+    transfer_t start_transfer;
+    streams_steady();
+    program_frame(f);
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    well_after = 1'b0;
+
+    for (int offset = 0; offset < SWEEP_OFFSETS && !well_after; offset++) begin
+      bus_align();
+      address_edge = fabric_posedges + 1;
+      fork
+        begin
+          start_frame(f, response);
+          answered_edge = core_posedges;
+          ready_at_response = splat_ready_since_start;
+          start_transfer = bus_list[0];
+        end
+        begin
+          while (fabric_posedges < address_edge) @(negedge core_clk);
+          address_core = core_posedges + 1;
+          while (core_posedges + 1 < address_core + offset) @(negedge core_clk);
+          core_reset_fall();
+          fabric_at_fall = fabric_posedges;
+          core_reset_release(CORE_RESET_CORE_CYCLES, CORE_RESET_FABRIC_EDGES, fabric_at_fall);
+        end
+        begin
+          wait (fabric_posedges == address_edge + 1);
+          data_core = core_posedges + 1;
+        end
+      join
+      if (start_transfer.address_edge != address_edge)
+        fail_stop("the START's address phase came later than the reset assumed");
+      wait_core_reset_clear();
+
+      $display("START with the core reset at cycle %0d: %s at cycle %0d, splat pixels taken %0d%s", offset,
+               outcome_name(response), answered_edge - address_core, splat_accepted,
+               splat_accepted > 0 ? $sformatf(" from cycle %0d", first_splat_edge - address_core) : "");
+      if (response == ERROR && splat_ready_since_start && !ready_at_response)
+        fail($sformatf("splat_ready rose after ERROR for a START with the core reset at cycle %0d", offset));
+      record_start(offset, start_transfer, address_core, data_core);
+      well_after = response == OKAY && answered_edge + SWEEP_MARGIN <= core_reset_e0;
+      bus_idle(4);
+    end
+    if (!well_after) fail_stop($sformatf("no START of %0d got OKAY well before its core reset", SWEEP_OFFSETS));
+    judge_start_sweep("START sweep");
+
+    // abandoned frames set no DONE
+    reg_check(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after the START sweep");
   endtask
 
   // ---------------------------------------------------------------------

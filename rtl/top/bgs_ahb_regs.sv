@@ -3,7 +3,8 @@
 // its data phase, with no wait states. A register read right behind its own
 // write gets the new value through the next-value mux. A CTRL write needs
 // one wait state to see its data, and a start then holds the bus until the
-// core acknowledges it, or ends in ERROR when the core is or goes into reset.
+// core acknowledges it. The acknowledge carries the core's verdict, so a
+// start completes OKAY exactly when the core took it, whatever the resets.
 module bgs_ahb_regs (
   input  logic        fabric_clk,
   input  logic        hresetn,
@@ -127,9 +128,7 @@ module bgs_ahb_regs (
         end
       end
       STATE_START: begin
-        if (core_in_reset) begin
-          state_next = STATE_ERROR;
-        end else if (acknowledge && core_accept) begin
+        if (acknowledge && core_accept) begin
           state_next = STATE_IDLE;
         end else if (acknowledge) begin
           state_next = STATE_ERROR;
@@ -155,9 +154,9 @@ module bgs_ahb_regs (
     end
   end
 
-  // start request, cleared while the core is seen in reset
+  // start request
   always_ff @(posedge fabric_clk) begin
-    if (!hresetn || core_in_reset) begin
+    if (!hresetn) begin
       request_toggle <= 1'b0;
     end else if (request_flip) begin
       request_toggle <= ~request_toggle;

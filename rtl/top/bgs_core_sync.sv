@@ -1,9 +1,10 @@
 // Core half of the start and done handshakes, with the configuration shadows.
-// A new start request toggle is accepted only while the sequencer is idle.
-// On acceptance the synchronized configuration is copied into the shadows,
-// and the accept bit is set two cycles before the acknowledge toggle flips,
-// so the fabric always reads a settled accept. The fabric reset, seen
-// through its own synchronizer, clears this half but not the sequencer.
+// Every start request gets an answer, in core reset too: the request is
+// accepted when the core is out of reset and the sequencer idle, and the
+// accept bit is set two cycles before the acknowledge toggle flips, so the
+// fabric always reads a settled accept. Only the fabric reset, seen through
+// its own synchronizer, clears the request side, and it leaves the sequencer
+// alone.
 module bgs_core_sync (
   input  logic        core_clk,
   input  logic        rst_n,
@@ -49,22 +50,23 @@ module bgs_core_sync (
   // start request
   bgs_toggle_receive u_request (
     .clk        (core_clk),
-    .rst_n      (receive_rst_n),
+    .rst_n      (fabric_running),
     .toggle     (request_toggle),
     .event_pulse(request)
   );
 
-  assign start = request & sequencer_idle;
+  assign start = request & sequencer_idle & rst_n;
 
-  // accept and acknowledge
+  // The core reset leaves the answer alone, so that a request taken in the
+  // last cycles before the reset still reaches the fabric as accepted.
   always_ff @(posedge core_clk) begin
-    if (!receive_rst_n) begin
+    if (!fabric_running) begin
       accept <= 1'b0;
       acknowledge_delay <= 2'b00;
       acknowledge_toggle <= 1'b0;
     end else begin
       if (request) begin
-        accept <= sequencer_idle;
+        accept <= sequencer_idle & rst_n;
       end
       acknowledge_delay <= {acknowledge_delay[0], request};
       if (acknowledge_delay[1]) begin

@@ -31,10 +31,11 @@ module bgs_fabric_sync (
   assign core_in_reset = ~core_running;
   assign receive_rst_n = hresetn & core_running;
 
-  // toggles
+  // toggles. The core reset never clears the acknowledge toggle, so only the
+  // done receiver is held in reset with the core.
   bgs_toggle_receive u_acknowledge (
     .clk        (fabric_clk),
-    .rst_n      (receive_rst_n),
+    .rst_n      (hresetn),
     .toggle     (acknowledge_toggle),
     .event_pulse(acknowledge)
   );
