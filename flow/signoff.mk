@@ -26,10 +26,10 @@ SIGNOFF_FLAGS ?= --release
 SIGNOFF_TOP_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_CORES ?= 7
 SIGNOFF_LAST_CORES ?= 14
-SIGNOFF_PARTITION_CORES ?= 2
+SIGNOFF_PARTITION_CORES ?= 1
 SIGNOFF_TOP_STAGGER ?= 900
 
-.PHONY: signoff signoff-partitions signoff-flow signoff-run signoff-checks signoff-checks-partitions signoff-checks-top signoff-checks-full check-channels check-channels-selftest
+.PHONY: signoff signoff-partitions signoff-eco signoff-flow signoff-run signoff-checks signoff-checks-partitions signoff-checks-top signoff-checks-full check-channels check-channels-selftest
 
 # Global-route overflow in each channel, judged on the last global route
 # before detailed routing and on every incremental route after it (the
@@ -64,21 +64,27 @@ check-channels-selftest:
 	grep 'absent.rpt is missing' $(CHANNEL_DIR)/checks/channels_missing.log
 	@echo "check-channels-selftest: the planted marker and the missing report fail the check"
 
-# The partitions to GDS with their views, the round tile from the base
-# tile and, with full, the full tile from the round tile. The tile (then
-# the round and full tiles) and the unit build side by side, on the thread
-# counts set for that.
+# The partitions to GDS with their views, side by side on the thread
+# counts set for that
 signoff-partitions:
 	status=0; \
-	( $(MAKE) final views LEVEL=bgs_tile && $(MAKE) eco-round $(if $(SIGNOFF_FULL),&& $(MAKE) eco-full) ) & tile=$$!; \
+	$(MAKE) final views LEVEL=bgs_tile & tile=$$!; \
 	$(MAKE) final views LEVEL=bgs_splat_slice || status=1; \
 	wait $$tile || status=1; \
 	test $$status -eq 0
 
-# the whole flow: the partitions, the top and the hand-off views of the
-# revisions, which the top's sign-off reads
+# the round tile from the base tile and, with full, the full tile from the
+# round tile
+signoff-eco: signoff-partitions
+	$(MAKE) eco-round
+	$(if $(SIGNOFF_FULL),$(MAKE) eco-full)
+
+# the whole flow: the partitions, the late changes, the top and the
+# hand-off views of the revisions, which the top's sign-off reads
 signoff-flow: signoff-partitions
-	$(MAKE) top-final
+	$(MAKE) top-final & top=$$!; \
+	$(MAKE) signoff-eco || status=1; \
+	wait $$top && test "$${status:-0}" -eq 0
 	$(MAKE) handoff
 
 # The command's verdict is recorded for each level and mode, from runs
@@ -99,7 +105,7 @@ signoff-run: signoff-flow
 	$(call signoff_runs,$(SIGNOFF_LAST_RUNS),$(SIGNOFF_LAST_CORES),0,$(SIGNOFF_TOP_FLAGS))
 
 # own checks of the partitions and the round tile
-signoff-checks-partitions: signoff-partitions
+signoff-checks-partitions: signoff-eco
 	status=0; \
 	for level in bgs_tile bgs_splat_slice; do \
 	  $(MAKE) scan-check LEVEL=$$level || status=1; \
@@ -153,21 +159,25 @@ signoff-checks-full:
 	$(MAKE) gds-layers-selftest || status=1; \
 	test $$status -eq 0
 
-# The partitions' sign-off runs and own checks go beside the top's flow,
-# on SIGNOFF_PARTITION_CORES each. Then the top's base run starts beside
-# the top's own checks, and its round run when those end; one top run
-# peaks near 17 GB with its layout checks and the flat timing sessions
-# take about 2 GB each, so this keeps the machine's 47 GB. The full run
-# follows alone on SIGNOFF_LAST_CORES. Every log is printed at the end.
+# The top's flow starts once the partitions' views are written. The round
+# tile, the partitions' sign-off runs (on SIGNOFF_PARTITION_CORES each) and
+# their own checks go beside it. Then the hand-off views, and the top's
+# base run beside the top's own checks, and its round run when those end;
+# one top run peaks near 17 GB with its layout checks and the flat timing
+# sessions take about 2 GB each, so this keeps the machine's 47 GB. The
+# full run follows alone on SIGNOFF_LAST_CORES. Every log is printed at the
+# end.
 signoff: signoff-partitions
 	mkdir -p build/signoff
-	( $(MAKE) top-final && $(MAKE) handoff ) > build/signoff/flow.log 2>&1 & flow=$$!; \
+	$(MAKE) top-final > build/signoff/flow.log 2>&1 & flow=$$!; \
+	$(MAKE) signoff-eco > build/signoff/eco.log 2>&1; echo $$? > build/signoff/eco.rc; \
 	$(MAKE) signoff-checks-partitions > build/signoff/checks_partitions.log 2>&1 & checks=$$!; \
 	$(call signoff_runs,$(SIGNOFF_PARTITION_RUNS),$(SIGNOFF_PARTITION_CORES),0,$(SIGNOFF_FLAGS)); \
 	wait $$checks; echo $$? > build/signoff/checks_partitions.rc; \
 	wait $$flow; echo $$? > build/signoff/flow.rc
-	tail -n 20 build/signoff/flow.log
-	test "$$(cat build/signoff/flow.rc)" = 0
+	tail -n 20 build/signoff/eco.log build/signoff/flow.log
+	test "$$(cat build/signoff/eco.rc)" = 0 && test "$$(cat build/signoff/flow.rc)" = 0
+	$(MAKE) handoff
 	$(MAKE) signoff-checks-top > build/signoff/checks_top.log 2>&1 & checks=$$!; \
 	( $(call signoff_runs,urchin_bgs,$(SIGNOFF_CORES),0,$(SIGNOFF_TOP_FLAGS)) ) & base=$$!; \
 	wait $$checks; echo $$? > build/signoff/checks_top.rc; \
