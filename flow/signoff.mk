@@ -26,7 +26,7 @@ SIGNOFF_FLAGS ?= --release
 SIGNOFF_TOP_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_CORES ?= 7
 SIGNOFF_LAST_CORES ?= 14
-SIGNOFF_PARTITION_CORES ?= 1
+SIGNOFF_PARTITION_CORES ?= 2
 SIGNOFF_TOP_STAGGER ?= 900
 
 .PHONY: signoff signoff-partitions signoff-eco signoff-flow signoff-run signoff-checks signoff-checks-partitions signoff-checks-top signoff-checks-full check-channels check-channels-selftest
