@@ -216,7 +216,8 @@ answers, for about ten ``fabric_clk`` cycles, and then completes:
    * - a frame is running
      - ERROR, after the same wait as an OKAY start
      - none; the running frame goes on
-   * - STATUS.CORE_RESET is 1 when the write's address phase is sampled
+   * - STATUS.CORE_RESET is 1 when the write's address phase is sampled,
+       or one ``fabric_clk`` cycle later
      - ERROR after one wait state
      - none
    * - a core reset takes effect before the core accepts the start (the core
@@ -272,8 +273,8 @@ from ``E0 + 5``. A frame in progress is abandoned: no further output, no
 DONE. Pixels accepted before ``E0 + 3`` are dropped. The fabric registers
 keep their values. STATUS.CORE_RESET reads 1 within three ``fabric_clk``
 cycles of ``E0 + 3`` and until at most six ``fabric_clk`` cycles after the
-port rises. A START written in that time is refused at once, and one that
-already waits when the core reset comes completes on the core's answer (see
+port rises. A START written in that time, or in the ``fabric_clk`` cycle
+before it, is refused at once, and one that already waits when the core reset comes completes on the core's answer (see
 Start).
 After the release both streams stay not ready until a new start.
 
