@@ -315,7 +315,7 @@ in the same cycle and the top gives every refill path the same depth, so
 the four words of a cycle arrive together. The unit relies on this. The refill writes begin
 only after the last pixel of the old pair has read the cache. The unit
 reports the refill done after its last write, and the edge raises ready.
-A row change costs about 75 cycles. The first two rows are loaded before
+A row change costs the slice pass 77 cycles. The first two rows are loaded before
 ``slice_in_ready`` first rises.
 
 Slice latency. The pipeline never stalls. A pixel accepted at a rising edge
