@@ -6,6 +6,8 @@
 #                         top's scan shift, reset X and flat timing on the
 #                         round hierarchy too)
 #   make signoff SIGNOFF_REVISIONS="base round full"   revision full as well
+#   make signoff-record   the main figures of a new layout of the top into
+#                         runs/signoff.csv, which make signoff compares
 #   make check-channels LEVEL=...           global-route overflow per channel
 #   make check-channels-selftest LEVEL=...  the same on a planted marker
 
@@ -22,14 +24,13 @@ SIGNOFF_LAST_RUNS := $(if $(SIGNOFF_FULL),urchin_bgs:full)
 SIGNOFF_LOGS := bgs_tile bgs_splat_slice bgs_tile_round urchin_bgs urchin_bgs_round \
   $(if $(SIGNOFF_FULL),bgs_tile_full urchin_bgs_full)
 SIGNOFF_FLAGS ?= --release
-# a new layout of the top is recorded with SIGNOFF_TOP_FLAGS="--release --record"
 SIGNOFF_TOP_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_CORES ?= 7
 SIGNOFF_LAST_CORES ?= 14
 SIGNOFF_PARTITION_CORES ?= 2
 SIGNOFF_TOP_STAGGER ?= 900
 
-.PHONY: signoff signoff-partitions signoff-eco signoff-flow signoff-run signoff-checks signoff-checks-partitions signoff-checks-top signoff-checks-full check-channels check-channels-selftest
+.PHONY: signoff signoff-record signoff-partitions signoff-eco signoff-flow signoff-run signoff-checks signoff-checks-partitions signoff-checks-top signoff-checks-full check-channels check-channels-selftest
 
 # Global-route overflow in each channel, judged on the last global route
 # before detailed routing and on every incremental route after it (the
@@ -188,4 +189,21 @@ signoff: signoff-partitions
 	@for log in $(SIGNOFF_LOGS); do tail -n 1 build/signoff/$$log.log; done
 	@echo "own checks: partitions exit status $$(cat build/signoff/checks_partitions.rc), top $$(cat build/signoff/checks_top.rc)"
 	@test "$$(cat build/signoff/checks_partitions.rc)" = 0 && test "$$(cat build/signoff/checks_top.rc)" = 0
-	@! grep -l '^SIGNOFF \(FAIL\|ERROR\)' $(foreach log,$(SIGNOFF_LOGS),build/signoff/$(log).log)
+	@status=0; for log in $(SIGNOFF_LOGS); do \
+	  tail -n 1 build/signoff/$$log.log | grep -q '^SIGNOFF PASS ' || { echo "not SIGNOFF PASS: build/signoff/$$log.log"; status=1; }; \
+	done; test $$status -eq 0
+
+# The command writes no record in a --release run, and a release run
+# compares its main figures with runs/signoff.csv. A new layout's figures
+# are recorded by runs of their own of the checks that give them, one after
+# another since each rewrites the file; commit it before make signoff.
+SIGNOFF_RECORD_RUNS ?= urchin_bgs urchin_bgs:round
+SIGNOFF_RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions
+signoff-record:
+	mkdir -p build/signoff
+	for run in $(SIGNOFF_RECORD_RUNS); do \
+	  config=$${run%%:*}; rev=$${run#$$config}; rev=$${rev#:}; name=$$config$${rev:+_$$rev}; \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_LAST_CORES) $${rev:+-D rev=$$rev} --record \
+	    --only $(SIGNOFF_RECORD_CHECKS) --out build/signoff/record_$$name > build/signoff/record_$$name.log 2>&1; \
+	  status=$$?; tail -n 1 build/signoff/record_$$name.log; test $$status -eq 0 || exit 1; \
+	done
