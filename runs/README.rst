@@ -295,3 +295,14 @@ aside.
      - 4,669
      - 31,019
      - 15_full_eco.rst
+   * - top laid out again for the START fix, ``make signoff`` at ``868eda6``; signoff FAIL on ``ir`` in both revisions, flat timing missed
+     - urchin_bgs, both revisions
+     - final
+     - +0.011 (sign-off's: +0.0042; flat: -0.016 base, -0.012 round)
+     - 0.000
+     - +0.018 / +0.005 (sign-off's: +0.0177 / +0.0053)
+     - none in any channel, in every global route
+     - 0 router markers, DRC clean (354 windows)
+     - 990.3 (own cells)
+     - 6,585
+     - 16_start_core_reset.rst
