@@ -12,24 +12,97 @@ full-range clamp made as a metal-only ECO on the routed round tile.
 
 ![routed top](runs/top_final.png)
 
-The routed top of the release run, M2 to M4 from its GDS (written by
-`flow/gds_image.py` under `make top-final`): the four tiles in a row along
-the south edge, each with its eight SRAMs as gaps, the splat-and-slice
-unit north of them at the centre with its eight caches, and the top's own
-logic in the band above, with its slice and splat edge registers beside
-their pins on the east and west edges.
+The routed top of `make signoff` at `868eda6`, M2 to M4 from its GDS
+(written by `flow/gds_image.py` under `make top-final`): the four tiles in a
+row along the south edge, each with its eight SRAMs as gaps, the
+splat-and-slice unit north of them at the centre with its eight caches, and
+the top's own logic in the band above, with its slice and splat edge
+registers beside their pins on the east and west edges.
 
-## Release 1.1 (in progress)
+## Where the design stands
 
-Release 1.1 adds revision full: it rounds half up as round does and
-saturates at 1023 in place of round's 64 to 960 clamp (Urchin-BGS
-specification, Revisions). It is `eco/full.patch` on the round copy of the
-RTL, and its tile is made from the routed round tile of release 1.0 by a
-metal-only ECO (`make eco-full`, `runs/15_full_eco.rst`). Release 1.1 is not
-declared yet: the clean-checkout `make signoff` of the three revisions with
-`--release` at every level has not been run. What stands at the commit that
-brings this section, on the working build (whose base and round databases
-are release 1.0's byte for byte):
+The top's RTL changed at `ce74687`: a START that the core takes before a
+core reset now completes with OKAY, as the Urchin-BGS interface (Start)
+asks. `make signoff` at `868eda6`, in a build folder that began empty,
+built the partitions again from their committed scripts, the round tile
+by its ECO, and the top from synthesis (`runs/16_start_core_reset.rst`). The
+figures in the targets table below come from that build's sign-off runs
+and own checks.
+
+| level | revision | verdict |
+|---|---|---|
+| `bgs_tile` | base | SIGNOFF PASS, 29 passed (`--release`) |
+| `bgs_splat_slice` | both | SIGNOFF PASS, 29 passed (`--release`) |
+| `bgs_tile` (`signoff/bgs_tile_round.toml`) | round | SIGNOFF PASS, 30 passed, `frozen` included (`--release`) |
+| `urchin_bgs` | base | SIGNOFF FAIL, 29 passed, `ir` failed (`--release`) |
+| `urchin_bgs` (`-D rev=round`) | round | SIGNOFF FAIL, 29 passed, `ir` failed (`--release`) |
+
+`make signoff` does not pass at this commit, on two misses of the top's
+layout. Sign-off's `ir` check fails in both hierarchies: the static drop
+on VDD is 4.51% against the top's 2.2%, at `clkbuf_3_5_1_core_clk`, a clock
+buffer in the first row above the third tile. That row's VDD rail lies
+below the ends of the top's M5 straps over the tile (they start at
+142.27 um, the rail lies at 141.75 um), so it is fed only along the rail
+from beyond the tile's edges, 40 and 92 um from the buffer; the 78 cells
+under 686 mV all sit on it. And flat timing, which `make signoff`
+now judges on slack, misses setup at func SS: -16 ps over 25 endpoints with the
+base tile and -12 ps over 14 with the round tile, all port paths of the
+east edge (`slice_out_ready` and `slice_in_valid` into the east edge's
+registers and `slice_out_chroma`). Flat timing counts port budgets from
+the mean clock arrival of the whole hierarchy, and the east edge's
+registers are clocked 30 ps before it; the flat fix stage's threshold swaps
+did not reach the deficit. The miss is listed in `signoff/pending`. Every
+other own check passed. The command records no `--release` run, so the
+top's main figures were first recorded by the runs that `make
+signoff-record` now makes, and the top's two `--release` runs were then
+made by hand beside each other.
+
+No ECO script or patch is left unused by this layout: the round and full
+ECOs act on the tile, which did not change.
+
+The figures below come from the five `report.json` files of the sign-off
+runs at `868eda6` and from its own checks' logs (`runs/16_start_core_reset.rst`).
+Figures that pass through an SRAM pin rest on the macros' typical-only
+views and are estimates.
+
+| target | specification | base | round | run |
+|---|---|---|---|---|
+| core clock, setup at SS | 1.0 GHz at SS, 0.63 V, 100 C | tile +5.6 ps, unit +3.7 ps, top +4.2 ps | round tile +5.6 ps, top +4.2 ps | signoff `slack` |
+| core clock, hold at FF | met | tile +6.0 ps, unit +2.1 ps, top +5.3 ps | round tile +6.0 ps, top +5.3 ps | signoff `slack` |
+| fabric clock | 500 MHz, asynchronous | met, port skew 6.9 ps at SS | as base | signoff `slack`, `clocks` |
+| flat timing of the top | every mode and corner | missed: func SS setup -16 ps (25 endpoints); func FF hold +2 ps | missed: func SS setup -12 ps (14 endpoints); func FF hold +2 ps | `make flat-timing FLAT_REQUIRE_MET=1` |
+| iteration time | about 1,600 cycles (goal at most 1,700) | 1,619 cycles | 1,619 cycles | bench `+test=workload` |
+| slice latency | at most 13 cycles | 11 cycles, fixed | 11 cycles | bench `+test=workload` |
+| splat overhead per grid row | goal at most 80 cycles | 0 (3,072 cycles for 3,072 pixels) | 0 | bench `+test=workload` |
+| slice overhead per grid row | about 64, goal at most 80 cycles | 70.6 (4,766 cycles for 3,072 pixels) | 70.6 | bench `+test=workload` |
+| cells, all levels | about 118,000 placed | 116,228 final | 116,268 final | signoff `levels` figures |
+| tile cells | about 22,000 placed | 27,116 placed, 30,989 final | 31,019 final | place report, signoff |
+| unit cells | about 20,000 placed | 14,565 placed, 17,282 final | as base | place report, signoff |
+| top cells of its own | about 10,000 | 6,585 final | as base | signoff |
+| SLVT share | at most 28% of cells | tile 5.22%, unit 6.39%, top 7.02% | not measured on the round tile's layout | `check-slvt` |
+| outlines | tile square, unit and top 2:1, 52% start | tile 131.76 um square (52.23%), unit 103.14 x 51.57 um (52.02%), top 581.04 x 290.52 um with 12.0 um channels | as base | `check-floorplan`, `check-floorplan-top` |
+| global-route overflow | none in any macro channel | none in any channel of the three levels, in every global route | as base | `check-channels` |
+| router markers, DRC | none | 0 and 0 at every level (on the windows that the command draws) | 0 and 0 | signoff `routing`, `drc` |
+| LVS | clean | clean at every level (traced, no LVS deck in the kit) | clean | signoff `lvs` |
+| static IR drop | 0.8% in a partition, 2.2% at the top | tile 0.68%, unit 0.60% (overestimates, with the added macro power); top VDD 4.51%, missed, VSS 2.06% | as base | signoff `ir` |
+| port skew | at most 50 ps | tile 25.4 ps, unit 25.2 ps, top 10.6 ps | as base | signoff `clocks` |
+| clock-pin slew | at most 60 ps at TT | tile 35.9 ps, unit 33.2 ps, top 21.6 ps | as base | signoff `clocks` |
+| ECO | at most 300 cells added or resized, none moved over 5 um, no flop or port added, clock tree frozen | | 70 added, 18 spare gates taken, 0 resized, 40 removed, 0 moved; macros and the clock tree's cells and sinks unchanged; 16 of 871 clock nets rewired, a miss (`signoff/pending`) | `make check-eco`, signoff `frozen` |
+| mutants, at the release bars | the specification's bars | tile 86.7% and 90% in control, unit 96.7% and 100%, top 100% and 90% | round tile 86.7% and 90%, top 100% and 90% | signoff `mutants` |
+| coverage | 90% of lines and branches | tile 100% and 100%, unit 100% and 99.0%, top 100% and 99.8% | round tile 100% and 100%, top 100% and 99.8% | signoff `coverage` |
+
+## Revision full (release 1.1), where it stands
+
+Revision full rounds half up as round does and saturates at 1023 in place
+of round's 64 to 960 clamp (Urchin-BGS specification, Revisions). It is
+`eco/full.patch` on the round copy of the RTL, and its tile is made from
+the routed round tile by a metal-only ECO (`make eco-full`,
+`runs/15_full_eco.rst`). Its work stands as at `5bd9b38` and is not
+continued: the full tile's sign-off fails on `routing` alone, so release
+1.1 is not declared, and `make signoff` leaves full out unless
+`SIGNOFF_REVISIONS="base round full"` asks for it. The full top was not
+run on the top laid out at `868eda6`. What stood at `5bd9b38`, on a build
+whose base and round databases were release 1.0's:
 
 | item | result | run |
 |---|---|---|
@@ -43,13 +116,10 @@ are release 1.0's byte for byte):
 | full top sign-off | not run on the tile above; on the tile of the change's first form every check up to `mutants` passed (`drc`, `levels` and `record` not reached) | `urchin_bgs -D rev=full` |
 | full hierarchy, own checks | flat timing met at every mode and corner (func SS setup +4 ps, FF hold +2 ps), scan flush and reset X pass | `make flat-timing`, `scan-check`, `reset-x-check` |
 
-Open for release 1.1: the full tile's routing (the detailed router holds
-corner spacing only against wires that it may move, and the stage holds
-every unchanged wire as fixed special wiring so that no clock wire
-changes; `runs/15_full_eco.rst` lists the routes tried), the two full
-sign-off records, the release run itself with `--release` at every level
-of the three revisions and the sums of its files, and the README's
-declaration.
+The full tile's routing stays open: the detailed router holds corner
+spacing only against wires that it may move, and the stage holds every
+unchanged wire as fixed special wiring so that no clock wire changes
+(`runs/15_full_eco.rst` lists the routes tried).
 
 ## Release 1.0
 
@@ -76,65 +146,41 @@ than a working session, and every stage ran on the scripts of `285cdf0`
 (`runs/14_release.rst` says how). Its databases and netlists equal, byte
 for byte, those of the working build that the earlier records measured.
 
-The figures below come from that run's five `report.json` files and own
-checks' logs (`runs/14_release.rst`) unless a row names another run. Figures
-that pass through an SRAM pin rest on the macros' typical-only views and
-are estimates.
-
-| target | specification | base | round | run |
-|---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz at SS, 0.63 V, 100 C | tile +5.6 ps, unit +3.7 ps, top +20.8 ps | round tile +5.6 ps, top +20.8 ps | signoff `slack` |
-| core clock, hold at FF | met | tile +6.0 ps, unit +2.1 ps, top +0.26 ps | round tile +6.0 ps, top +0.26 ps | signoff `slack` |
-| fabric clock | 500 MHz, asynchronous | met, port skew 7.9 ps | as base | signoff `slack`, `clocks` |
-| flat timing of the top | every mode and corner | met, func SS setup +4 ps, func FF hold +2 ps | met, the same | `make flat-timing` |
-| iteration time | about 1,600 cycles (goal at most 1,700) | 1,619 cycles | 1,619 cycles | bench `+test=workload` |
-| slice latency | at most 13 cycles | 11 cycles, fixed | 11 cycles | bench `+test=workload` |
-| splat overhead per grid row | goal at most 80 cycles | 0 (3,072 cycles for 3,072 pixels) | 0 | bench `+test=workload` |
-| slice overhead per grid row | about 64, goal at most 80 cycles | 70.6 (4,766 cycles for 3,072 pixels) | 70.6 | bench `+test=workload` |
-| cells, all levels | about 118,000 placed | 116,237 final | 116,277 final | signoff `levels` figures |
-| tile cells | about 22,000 placed | 27,116 placed, 30,989 final | 31,019 final | place report, signoff |
-| unit cells | about 20,000 placed | 14,565 placed, 17,282 final | as base | place report, signoff |
-| top cells of its own | about 10,000 | 6,747 final | as base | signoff |
-| SLVT share | at most 28% of cells | tile 5.22%, unit 6.39%, top 5.83% | not measured on the round tile's layout | `check-slvt` |
-| outlines | tile square, unit and top 2:1, 52% start | tile 131.76 um square (52.23%), unit 103.14 x 51.57 um (52.02%), top 581.04 x 290.52 um with 12.0 um channels | as base | `check-floorplan`, `check-floorplan-top` |
-| global-route overflow | none in any macro channel | none in any channel of the three levels | as base | `check-channels` |
-| router markers, DRC | none | 0 and 0 at every level (on the windows that the command draws) | 0 and 0 | signoff `routing`, `drc` |
-| LVS | clean | clean at every level (traced, no LVS deck in the kit) | clean | signoff `lvs` |
-| static IR drop | 0.8% in a partition, 2.2% at the top | tile 0.68%, unit 0.60% (overestimates, with the added macro power), top 1.78% VDD, 2.06% VSS | as base | signoff `ir` |
-| port skew | at most 50 ps | tile 25.4 ps, unit 25.2 ps, top 30.6 ps | as base | signoff `clocks` |
-| clock-pin slew | at most 60 ps at TT | tile 35.9 ps, unit 33.2 ps, top 25.1 ps | as base | signoff `clocks` |
-| ECO | at most 300 cells added or resized, none moved over 5 um, no flop or port added | | 70 added, 18 spare gates taken, 0 resized, 40 removed, 0 moved; macros and clock tree unchanged | `make check-eco`, signoff `frozen` |
-| mutants | the specification's bars | tile 28 of 30 and 18 of 20 in control, unit 30 and 20, top 30 and 18 | round tile 26 and 18 (28 and 18 with the tile bench, after the release), top 30 and 18 | signoff `mutants` |
-| coverage | 90% of lines and branches | tile 100% and 100%, unit 100% and 99.0%, top 100% and 99.8% | round tile 100% and 100%, top 100% and 99.8% | signoff `coverage` |
+Its figures are in `runs/14_release.rst`.
 
 ## Open items and limits of the figures
 
-- The command's release bars (`signoff run --release`) were not part of the
-  release run. Run afterwards on the working build, whose files equal the
-  run's, they give SIGNOFF PASS at the three partitions (tile 29 passed,
-  unit 29, round tile 30). The top's `--release` runs were not made.
-- In the release run the round tile's configuration ran no tile bench of
-  its own, so mutants 23 and 29, which that bench kills in base, survived
-  in round (26 of 30). It runs that bench since the release, both are
-  caught, and a full run of the round tile with it on the working build
-  gives SIGNOFF PASS (30 passed, 28 of 30; `runs/09_mutant_survivors.rst`).
-- `drc` runs the deck on the windows that the command draws (354 of the
-  top's 1,770) and leaves out the rules that the kit's own blocks break.
-  `lvs` traces metal and vias to the cells' pins, since the kit has no LVS
-  deck.
-- `u_east_edge.pixels_left[7]` meets hold by 0.26 ps at FF, with no
-  margin.
-- The top's `rtl` check proves 4,027 of its 4,032 compare points. The
-  other five (`u_sequencer.area` bits) rest on 20,000 random cycles, not
-  on a proof.
+- Flat timing of the top laid out at `868eda6` misses setup at func SS in
+  both hierarchies (Where the design stands), so `make signoff` fails on
+  its own checks. The flat fix stage swaps thresholds only, and most cells
+  on these paths were SLVT already.
+- The round ECO's route rewired 16 clock nets of the base tile (the roots
+  and first levels of its trees), against the specification's frozen
+  clock tree; cells and sinks are unchanged (`signoff/pending`, the
+  `MISS clock_wiring` line of `make check-eco`).
+- At the command's release bars only the design file's bench counts for
+  coverage and mutants: tile and round tile 86.7% and 90% of mutants,
+  unit 96.7% and 100%.
+- `drc` runs the deck on the windows that the command draws and leaves out
+  the rules that the kit's own blocks break. `lvs` traces metal and vias to
+  the cells' pins, since the kit has no LVS deck.
+- Sign-off's `ir` check fails at the top in both hierarchies: VDD drop
+  4.51% against 2.2%, on the rail of the first row above the third tile
+  (Where the design stands).
+- The `rtl` check rests some compare points on 20,000 random cycles, not
+  on a proof: the tile's 140 of 17,624 (164 in round; `u_jacobi`
+  `scaled_high` bits) and the top's 5 of 4,032 (`u_sequencer.area` bits).
+- In the top-level testbench's core-reset sweep, a START whose core reset
+  abandons the frame before `splat_ready` rises (offsets 4 to 8) takes no
+  pixel, so its response is judged by the sweep's band rule alone, not by
+  a pixel at the ports.
 - The remaining mutant survivors stay with their reasons
   (`runs/09_mutant_survivors.rst`): tile 3, 9, 90 and 103, and the top's
   103 and 110 on `u_jacobi.fresh_valid`.
-- The flow's own reading of setup at the east inputs is about 16 ps more
-  pessimistic than the sign-off's. Any ECO route of the routed top starts
-  with 68 M1 and M2 spacing markers on a clean database, and the passes
-  that clear them reroute nets across the die. The flow's extraction
-  leaves vias' resistance at 0. None of these stops a check.
+- Any ECO route of the routed top starts with spacing markers on a clean
+  database, and the passes that clear them reroute nets across the die.
+  The flow's extraction leaves vias' resistance at 0. Neither stops a
+  check.
 
 The specification shares the 3% IR-drop limit as 0.8% inside a partition
 and 2.2% in the top. The sign-off adds `power.macro_mw` to each SRAM's own
@@ -143,8 +189,9 @@ the specification's 8.4 mW and its drop is an overestimate.
 
 RTL freeze is declared at commit `86c7132`. Since then the RTL changed at
 `59bfac1` (tile register-file write-back), `8eaf1ae` (tile read select, top
-east edge) and `f973a21` (round logic moved to `eco/round.patch`), each
-with its reason in the commit. The one branch never taken, the saturation
+east edge), `f973a21` (round logic moved to `eco/round.patch`) and
+`ce74687` (the top's start handshake across a core reset), each with its
+reason in the commit. The one branch never taken, the saturation
 of a slice result at 1023 in `unit_interpolate.sv`, can't be reached with
 legal inputs: a solution never exceeds 16,368, and saturation needs
 16,376.
@@ -170,15 +217,19 @@ runs the four-state reset check on every synthesized netlist. Each proof
 and check of the project's own has a self-test on a bad input.
 
 `make signoff` is the full run: every level to GDS with the views, the
-round tile by ECO and the full tile by metal-only ECO, the hand-off views,
-`signoff run --release` at the four partition runs beside the own checks
-of `flow/README.rst` (floorplan, SLVT share, channel overflow, scan shift,
-reset X, flat timing, the ECOs' limits, the full cone's proof, the GDS
-layer lists, the hand-off views read back), then at the base and round
-hierarchies of the top side by side, then at the full one. It runs longer
-than a working session on 15 cores and 47 GB; its sign-off part alone took
-three hours in the release run of 1.0. At this commit the full tile's
-sign-off fails on `routing` (Release 1.1 above), so `make signoff` fails. `make handoff` writes the hand-off views of every
+round tile by ECO, the hand-off views, `signoff run --release` at the three
+partition runs beside the own checks of `flow/README.rst` (floorplan, SLVT
+share, channel overflow in every global route, scan shift, reset X, flat
+timing on slack, the ECO's limits, the hand-off views read back), then at
+the base and round hierarchies of the top. It passes only if every run
+ends in SIGNOFF PASS and every own check passes. With
+`SIGNOFF_REVISIONS="base round full"` it adds the full tile by metal-only
+ECO, its checks and its runs. A new layout's figures go to
+`runs/signoff.csv` first, by `make signoff-record`, since the command
+compares a `--release` run with that record and writes none itself. The
+run is longer than a working session on 15 cores and 47 GB; a second call
+in the same build folder goes on from the stages that are built. At this
+commit it fails on flat timing (Open items above). `make handoff` writes the hand-off views of every
 level and revision, and `make handoff-check` reads them back (Urchin-BGS
 integration notes).
 
