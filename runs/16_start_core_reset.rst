@@ -77,9 +77,10 @@ scripts and the top from synthesis. The partition databases and netlists
 (sha256 ``d958ed8e37ab5f2e`` tile database, ``04f4d579f3b08a6e`` tile
 netlist, ``5426861b8c976212`` and ``0cee591617f498fa`` unit,
 ``2877f2f1ef2f5a35`` round tile database) are those that the sign-off
-runs below read. Two sessions ran it: the first stopped in the top's
-``5_6_fix_round`` stage, and the second call of ``make signoff`` at the same
-commit went on from there (``flow/stamp.sh`` reran no finished stage).
+runs below read. The run took two calls of ``make signoff`` at that commit
+in one build folder: the first ended with its working session in the
+top's ``5_6_fix_round`` stage, and the second went on from there
+(``flow/stamp.sh`` reran no finished stage).
 
 The top's stages, on 12 threads:
 
