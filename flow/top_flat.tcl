@@ -26,7 +26,17 @@
 #     SS; last, delay buffers ahead of the path's last pin in the top (a
 #     partition's input pin or the endpoint register's data pin), placed
 #     beside that pin's driver, while that pin keeps setup_keep ps of
-#     setup (at most delay_cells_max a path).
+#     setup (at most delay_cells_max a path);
+#   setup, still short: delay buffers ahead of the endpoint register's clock
+#     pin, placed beside the register, while the paths that it launches keep
+#     setup_keep ps of setup at SS, every path into it hold_keep ps of hold
+#     at FF, and its clock arrival stays within skew_window ps of the top's
+#     mean at each corner (at most skew_cells_max a register). Where the
+#     later clock leaves a path into the register short of hold, a delay
+#     buffer goes ahead of the last input pin of that path that keeps
+#     setup_keep ps of setup with it, which leaves the setup paths through
+#     the other inputs as they were (at most skew_hold_max a register);
+#     a register whose margins can't all be kept gets nothing.
 # Swaps share footprint and pins, so nothing moves and no wire changes.
 # Inserted buffers are legalized with every other cell locked, and only
 # their nets are routed again.
@@ -62,6 +72,16 @@ set setup_keep 10.0
 # passes, none at the end).
 set delay_cell BUFx2_ASAP7_75t_R
 set delay_cells_max 2
+# Flat timing counts port budgets from the register nearest the mean clock
+# arrival of the whole hierarchy, and the top's east-edge registers can lie
+# 30 ps before it (runs/16_start_core_reset.rst); the top's own reading counts
+# from the mean of the top's registers. A later capture clock on a short
+# port path's register serves both readings while the register stays near
+# the top's mean, which sign-off's clock check holds port registers to.
+set skew_cell BUFx2_ASAP7_75t_R
+set skew_cells_max 2
+set skew_window 30.0
+set skew_hold_max 2
 set source_stage $::env(FLOW_FLAT_FROM)
 set start_time [clock seconds]
 
@@ -199,6 +219,9 @@ proc swap_to {inst_name master} {
 
 set swapped {}
 set buffered {}
+set skews {}
+set skew_buffers {}
+set skew_hold_buffers {}
 set short {}
 set fixes {}
 set insertions {}
@@ -285,6 +308,10 @@ dict for {key entry} $entries {
     lappend insertions [list $key $ends $before $gained $need]
     continue
   }
+  if {$gained < $need && $side eq "setup" && $register ne "" && $skew_cells_max > 0} {
+    lappend skews [list $key $ends $before $gained $need $register]
+    continue
+  }
   lappend fixes [format "%s %s to %s: %.2f of %.2f ps" $side $start $end $gained $need]
   if {$gained < $need} {
     lappend short [format "%s %s to %s (%.2f of %.2f ps)" $side $start $end $gained $need]
@@ -298,7 +325,98 @@ set changed 0
 set touched {}
 set violations 0
 file delete -force $out/5_6_flat_congestion.rpt
-if {[llength $insertions] > 0} {
+# the largest distance in ps of a register clock pin's arrival from the mean
+# of the top's registers, over the corners
+proc clock_offset {pin} {
+  set offset 0.0
+  foreach clock [list core_clk] {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals $clock]} {
+      continue
+    }
+    dict for {corner time} [dict get $arrivals $clock] {
+      set offset [expr {max($offset, abs($time - [dict get $means $corner]) * 1e12)}]
+    }
+  }
+  return $offset
+}
+
+# least hold slack in ps at a register's inputs other than its clock
+proc input_hold_slack {register} {
+  set least 1e9
+  foreach pin [get_pins -of_objects [get_cells $register] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      continue
+    }
+    set least [expr {min($least, [pin_slack $pin min])}]
+  }
+  return $least
+}
+
+# Hold for a register whose clock came later: a delay buffer ahead of the
+# last input pin, on the worst hold path into it, that has the setup slack
+# for it in this session's reading and lies on none of the listed setup
+# paths (avoid), whose slack flat timing reads lower. Returns the buffer's name, or "" where no pin has the room.
+proc mend_skew_hold {block register number avoid} {
+  set path [lindex [find_timing_paths -to [get_cells $register] -path_delay min -corner ff] 0]
+  if {$path eq ""} {
+    return ""
+  }
+  set candidates {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[llength [get_ports -quiet [get_full_name $pin]]] > 0 || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[is_partition [get_full_name $cell]] || [string match ICG* [get_property $cell ref_name]] || \
+        [get_full_name $pin] in $avoid} {
+      continue
+    }
+    lappend candidates $pin
+  }
+  foreach pin [lreverse $candidates] {
+    if {[pin_slack $pin max] < $::setup_keep + 20.0} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] > 0} {
+      lassign [[[sta::sta_to_db_pin [lindex $driver 0]] getInst] getLocation] x y
+    } else {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$::delay_cell] 0] -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name flat_skew_hold_$number -net_name flat_skew_hold_net_$number]
+    set name [get_full_name $buffer]
+    puts [format "flat setup: %s ahead of %s for hold into %s, its setup %.2f ps" $name [get_full_name $pin] \
+      $register [pin_slack [get_pins $name/A] max]]
+    return $name
+  }
+  return ""
+}
+
+# takes out a buffer that insert_buffer put ahead of some loads
+proc undo_buffer {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name to take out"
+  }
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+if {[llength $insertions] + [llength $skews] > 0} {
   set states [cell_states $block]
   remove_fillers
   global_route -start_incremental -allow_congestion
@@ -342,6 +460,86 @@ if {[llength $insertions] > 0} {
       lappend short [format "%s %s to %s (%.2f of %.2f ps)" $side $start $end $gained $need]
     }
   }
+  # Clock delay buffers for the setup paths that swaps could not mend, one
+  # register at a time, for the largest remaining deficit of its paths.
+  set by_register [dict create]
+  foreach skew $skews {
+    dict lappend by_register [lindex $skew 5] $skew
+  }
+  dict for {register items} $by_register {
+    set clock_pin [get_pins $register/CLK]
+    set loads $clock_pin
+    set count 0
+    set stop ""
+    set avoid {}
+    foreach item $items {
+      lassign $item key
+      lappend avoid {*}[lindex [dict get $entries $key] 1]
+    }
+    while {$count < $skew_cells_max} {
+      set open 0
+      foreach item $items {
+        lassign $item key ends before gained need
+        if {[path_slack setup $ends] - $before < $need} {
+          set open 1
+        }
+      }
+      if {!$open} {
+        break
+      }
+      lassign [[[sta::sta_to_db_pin $clock_pin] getInst] getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$skew_cell] 0] -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name flat_skew_[llength $skew_buffers] -net_name flat_skew_net_[llength $skew_buffers]]
+      set buffer_name [get_full_name $buffer]
+      set hold_buffers {}
+      set held [input_hold_slack $register]
+      while {$held < $hold_keep && [llength $hold_buffers] < $skew_hold_max} {
+        set hold_buffer [mend_skew_hold $block $register [llength $skew_hold_buffers]_[llength $hold_buffers] $avoid]
+        if {$hold_buffer eq ""} {
+          break
+        }
+        lappend hold_buffers $hold_buffer
+        set held [input_hold_slack $register]
+      }
+      set launched [output_slack $register max]
+      set offset [clock_offset $clock_pin]
+      puts [format "flat setup: %s ahead of %s/CLK, launched setup %.2f ps, input hold %.2f ps, clock %.2f ps from the mean" \
+        $buffer_name $register $launched $held $offset]
+      set gain_now 1
+      foreach item $items {
+        lassign $item key ends before gained need
+        if {[path_slack setup $ends] - $before <= $gained} {
+          set gain_now 0
+        }
+      }
+      if {$launched < $setup_keep || $held < $hold_keep || $offset > $skew_window || !$gain_now} {
+        foreach hold_buffer [lreverse $hold_buffers] {
+          undo_buffer $block $hold_buffer
+        }
+        undo_buffer $block $buffer_name
+        set stop [format "stopped at %.2f ps launched setup, %.2f ps input hold, %.2f ps from the mean%s" \
+          $launched $held $offset [expr {$gain_now ? "" : ", no setup gained"}]]
+        puts "flat setup: $buffer_name taken out, $stop"
+        break
+      }
+      lappend skew_buffers $buffer_name
+      lappend skew_hold_buffers {*}$hold_buffers
+      incr count
+      set loads [get_pins $buffer_name/A]
+    }
+    foreach item $items {
+      lassign $item key ends before gained need
+      lassign $key side start end
+      set gained [expr {[path_slack setup $ends] - $before}]
+      lappend fixes [format "%s %s to %s: %.2f of %.2f ps, %d clock delay cells%s" $side $start $end $gained $need \
+        $count [expr {$stop eq "" ? "" : ", $stop"}]]
+      if {$gained < $need} {
+        lappend short [format "%s %s to %s (%.2f of %.2f ps)" $side $start $end $gained $need]
+      }
+    }
+  }
   place_changed_cells $block $states
   lassign [unroute_changed_nets $block $states] changed touched
   global_route -end_incremental -allow_congestion -congestion_report_file $out/5_6_flat_congestion.rpt
@@ -362,7 +560,10 @@ foreach fix $fixes {
   puts $report "  $fix"
 }
 puts $report "cells swapped      [llength $swapped] to another flavour ([join $swapped {, }])"
-puts $report "delay cells        $added ([join $buffered {, }]), cells changed $changed, nets rerouted [llength [dict keys $touched]]"
+puts $report "delay cells        $added ([join $buffered {, }])"
+puts $report "clock delay cells  [llength $skew_buffers] ([join $skew_buffers {, }])"
+puts $report "their hold cells   [llength $skew_hold_buffers] ([join $skew_hold_buffers {, }])"
+puts $report "cells changed      $changed, nets rerouted [llength [dict keys $touched]]"
 puts $report "router violations  $violations"
 puts $report "short of the deficit [llength $short] [join $short {; }]"
 puts $report "before             setup [ns $before_setup] ns (ss), hold [ns $before_hold] ns (ff), flow's reading"

@@ -365,16 +365,83 @@ The flat fix stage mends such paths by threshold swaps only, and most of
 these cells were SLVT already: it swapped 122 cells and left 40 listed
 paths short. The east-edge registers have room for a later clock: at SS
 the paths that they launch have 124 ps of setup slack or more, and the
-paths into them 20 ps of hold or more. A capture-clock delay on those
-registers, placed and routed in the flat fix stage and judged by flat
-timing, is the mend that follows from this; it is not made here.
+paths into them 20 ps of hold or more.
+
+A later capture clock on those registers
+----------------------------------------
+
+The flat fix stage (``top_flat.tcl``) gains a step for the setup paths
+that threshold swaps leave short: a BUFx2 ahead of the endpoint register's
+clock pin, kept only while the paths that the register launches keep
+10 ps of setup at SS, every path into it 5 ps of hold, and its clock stays
+within 30 ps of the mean of the top's registers at each corner (sign-off
+holds port registers to 50 ps). Where the later clock leaves an input
+short of hold, a delay cell goes ahead of the last pin of that hold path
+that lies on none of the listed setup paths (for the output registers,
+their scan inputs), at most two a register; a register whose margins
+can't all be kept gets nothing.
+
+The stage was run with this script on a copy of the top's ``5_6_hold``
+database and the same lists, on 4 threads, outside ``make``: 38 clock
+delay cells and 17 hold delay cells, 55 cells changed, 86 nets routed
+again with 0 markers in 5,775 s. Two registers got none:
+``u_east_edge.credits[2]`` (hold 4.75 ps after two hold cells) and
+``u_east_edge.u_fifo.read_pointer[2]`` (its clock 30.5 ps from the mean).
+Flat timing of that database, extracted with ``extract.tcl`` (``make
+flat-timing`` with its netlist and SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - base setup
+     - base hold
+     - round setup
+     - round hold
+   * - func SS
+     - -0.008 (2 endpoints)
+     - +0.019
+     - -0.007 (1 endpoint)
+     - +0.019
+   * - func TT
+     - +0.079
+     - +0.010
+     - +0.081
+     - +0.010
+   * - func FF
+     - +0.127
+     - +0.002
+     - +0.128
+     - +0.002
+   * - shift SS
+     - +4.554
+     - +0.020
+     - +4.553
+     - +0.020
+   * - shift TT
+     - +4.654
+     - +0.011
+     - +4.653
+     - +0.011
+   * - shift FF
+     - +4.714
+     - +0.004
+     - +4.713
+     - +0.004
+
+The two base misses left are ``slice_in_valid`` into
+``u_east_edge.credits[2]`` (-8 ps) and ``slice_out_ready`` into
+``u_east_edge.u_fifo.read_pointer[2]`` (-1 ps). The stage's later stages
+(``5_6_fix``, final, views) and sign-off were not run on that copy, and
+``make`` has not built the top with the step.
 
 What was not run or stays weak
 ------------------------------
 
 - ``make signoff`` does not pass on this layout: sign-off's ``ir`` fails
   at the top in both hierarchies, and flat timing misses setup at func SS
-  in both (``signoff/pending``). Neither is mended here.
+  in both (``signoff/pending``). The drop is not mended, and the flat fix
+  stage's new step leaves two base endpoints short in its trial.
 - The partitions' figures equal those of release 1.0's record
   (``14_release.rst``); their databases were not compared with that run's
   files byte for byte in this build.

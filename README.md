@@ -37,8 +37,8 @@ and own checks.
 | `urchin_bgs` | base | SIGNOFF FAIL, 29 passed, `ir` failed (`--release`) |
 | `urchin_bgs` (`-D rev=round`) | round | SIGNOFF FAIL, 29 passed, `ir` failed (`--release`) |
 
-`make signoff` does not pass at this commit, on two misses of the top's
-layout. Sign-off's `ir` check fails in both hierarchies: the static drop
+`make signoff` at `868eda6` did not pass, on two misses of the top's
+layout, and nothing at this commit mends the first. Sign-off's `ir` check fails in both hierarchies: the static drop
 on VDD is 4.51% against the top's 2.2%, at `clkbuf_3_5_1_core_clk`, a clock
 buffer in the first row above the third tile. That row's VDD rail lies
 below the ends of the top's M5 straps over the tile (they start at
@@ -51,7 +51,12 @@ east edge (`slice_out_ready` and `slice_in_valid` into the east edge's
 registers and `slice_out_chroma`). Flat timing counts port budgets from
 the mean clock arrival of the whole hierarchy, and the east edge's
 registers are clocked 30 ps before it; the flat fix stage's threshold swaps
-did not reach the deficit. The miss is listed in `signoff/pending`. Every
+did not reach the deficit. The miss is listed in `signoff/pending`.
+Since that run, the flat fix stage also clocks a short path's register
+later, within margins (`flow/README.rst`). Run once on a copy of that
+top's database, outside `make`, it left -8 ps on 2 endpoints in base and
+-7 ps on 1 in round (`runs/16_start_core_reset.rst`); `make` has not built
+the top with it, so the figures below are those of `868eda6`. Every
 other own check passed. The command records no `--release` run, so the
 top's main figures were first recorded by the runs that `make
 signoff-record` now makes, and the top's two `--release` runs were then
