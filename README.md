@@ -52,12 +52,11 @@ registers and `slice_out_chroma`). Flat timing counts port budgets from
 the mean clock arrival of the whole hierarchy, and the east edge's
 registers are clocked 30 ps before it; the flat fix stage's threshold swaps
 did not reach the deficit. The miss is listed in `signoff/pending`.
-Since that run, the flat fix stage also clocks a short path's register
+Every other own check passed. Since that run, the flat fix stage also clocks a short path's register
 later, within margins (`flow/README.rst`). Run once on a copy of that
 top's database, outside `make`, it left -8 ps on 2 endpoints in base and
 -7 ps on 1 in round (`runs/16_start_core_reset.rst`); `make` has not built
-the top with it, so the figures below are those of `868eda6`. Every
-other own check passed. The command records no `--release` run, so the
+the top with it, so the figures below are those of `868eda6`. The command records no `--release` run, so the
 top's main figures were first recorded by the runs that `make
 signoff-record` now makes, and the top's two `--release` runs were then
 made by hand beside each other.
