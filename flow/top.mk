@@ -123,7 +123,7 @@ $(TOP_OUT)/5_6_flat/lists.hash: $(TOP_OUT)/5_6_hold.hash FORCE
 	  TOP_FLAT_MARGIN=$(TOP_FLAT_MARGIN)
 
 $(TOP_OUT)/5_6_flat.hash: $(TOP_OUT)/5_6_flat/lists.hash FORCE
-	@$(STAMP) $@ $< flow/top_flat.tcl flow/top_repair.tcl flow/reroute.tcl flow/extract.tcl $(TOP_BACKEND) \
+	@$(STAMP) $@ $< flow/top_flat.tcl flow/top_rail.tcl flow/top_repair.tcl flow/reroute.tcl flow/extract.tcl $(TOP_BACKEND) \
 	  $(TOP_OPENROAD_COMMON) $(TOP_SDC)
 
 $(TOP_OUT)/5_6_fix.hash: $(TOP_OUT)/5_6_flat.hash FORCE

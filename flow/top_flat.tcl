@@ -36,10 +36,16 @@
 #     buffer goes ahead of the last input pin of that path that keeps
 #     setup_keep ps of setup with it, which leaves the setup paths through
 #     the other inputs as they were (at most skew_hold_max a register);
-#     a register whose margins can't all be kept gets nothing.
+#     where the margins are not all kept, the clock delay buffer goes to a
+#     faster flavour (RVT, then LVT, then SLVT), and a register whose
+#     margins can't all be kept with any of them gets nothing.
 # Swaps share footprint and pins, so nothing moves and no wire changes.
 # Inserted buffers are legalized with every other cell locked, and only
 # their nets are routed again.
+#
+# Before that, the cells on rail stretches that the top's grid does not
+# reach move off them (top_rail.tcl); they are legalized and routed with
+# the inserted buffers.
 #
 # FLOW_FLAT_FROM names the database (with its .spef), FLOW_FLAT_LISTS the
 # lists; the result is 5_6_flat.odb, on which top_hold.tcl reads the inputs' hold
@@ -47,6 +53,7 @@
 source $::env(FLOW_ROOT)/flow/level.tcl
 source $root/flow/checks.tcl
 source $root/flow/reroute.tcl
+source $root/flow/top_rail.tcl
 
 # route_top_edit, the routed repair's detailed route after an edit, which
 # unroutes only the net of a pin without an access point. It is read from
@@ -78,10 +85,14 @@ set delay_cells_max 2
 # from the mean of the top's registers. A later capture clock on a short
 # port path's register serves both readings while the register stays near
 # the top's mean, which sign-off's clock check holds port registers to.
-set skew_cell BUFx2_ASAP7_75t_R
+# On the top of 868eda6 with one RVT delay cell,
+# u_east_edge.u_fifo.read_pointer[2]'s clock came 30.5 ps from the mean, and
+# two hold cells left u_east_edge.credits[2]'s input hold at 4.75 ps.
+set skew_flavours {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+set skew_cell [lindex $skew_flavours 0]
 set skew_cells_max 2
 set skew_window 30.0
-set skew_hold_max 2
+set skew_hold_max 3
 set source_stage $::env(FLOW_FLAT_FROM)
 set start_time [clock seconds]
 
@@ -416,10 +427,13 @@ proc undo_buffer {block name} {
   odb::dbNet_destroy $out_net
 }
 
-if {[llength $insertions] + [llength $skews] > 0} {
+set rail_cells [cells_on_stretches $block [unfed_rail_stretches $block $rail_gap_max]]
+set rail_moved {{} {} {}}
+if {[llength $insertions] + [llength $skews] + [dict size $rail_cells] > 0} {
   set states [cell_states $block]
   remove_fillers
   global_route -start_incremental -allow_congestion
+  set rail_moved [move_off_unfed_rails $block $rail_gap_max]
   set dbu [$block getDbUnitsPerMicron]
   foreach insertion $insertions {
     lassign $insertion key ends before gained need
@@ -503,15 +517,26 @@ if {[llength $insertions] + [llength $skews] > 0} {
         lappend hold_buffers $hold_buffer
         set held [input_hold_slack $register]
       }
-      set launched [output_slack $register max]
-      set offset [clock_offset $clock_pin]
-      puts [format "flat setup: %s ahead of %s/CLK, launched setup %.2f ps, input hold %.2f ps, clock %.2f ps from the mean" \
-        $buffer_name $register $launched $held $offset]
-      set gain_now 1
-      foreach item $items {
-        lassign $item key ends before gained need
-        if {[path_slack setup $ends] - $before <= $gained} {
-          set gain_now 0
+      # A faster flavour of the delay cell delays the clock less, for a
+      # register whose margins the first one doesn't keep.
+      foreach flavour [concat [list ""] [lrange $skew_flavours 1 end]] {
+        if {$flavour ne ""} {
+          swap_to $buffer_name $flavour
+          set held [input_hold_slack $register]
+        }
+        set launched [output_slack $register max]
+        set offset [clock_offset $clock_pin]
+        puts [format "flat setup: %s (%s) ahead of %s/CLK, launched setup %.2f ps, input hold %.2f ps, clock %.2f ps from the mean" \
+          $buffer_name [get_property [get_cells $buffer_name] ref_name] $register $launched $held $offset]
+        set gain_now 1
+        foreach item $items {
+          lassign $item key ends before gained need
+          if {[path_slack setup $ends] - $before <= $gained} {
+            set gain_now 0
+          }
+        }
+        if {$launched >= $setup_keep && $held >= $hold_keep && $offset <= $skew_window && $gain_now} {
+          break
         }
       }
       if {$launched < $setup_keep || $held < $hold_keep || $offset > $skew_window || !$gain_now} {
@@ -541,6 +566,7 @@ if {[llength $insertions] + [llength $skews] > 0} {
     }
   }
   place_changed_cells $block $states
+  release_unfed_rails $block $rail_moved
   lassign [unroute_changed_nets $block $states] changed touched
   global_route -end_incremental -allow_congestion -congestion_report_file $out/5_6_flat_congestion.rpt
   finish_congestion_report $out/5_6_flat_congestion.rpt
@@ -563,6 +589,9 @@ puts $report "cells swapped      [llength $swapped] to another flavour ([join $s
 puts $report "delay cells        $added ([join $buffered {, }])"
 puts $report "clock delay cells  [llength $skew_buffers] ([join $skew_buffers {, }])"
 puts $report "their hold cells   [llength $skew_hold_buffers] ([join $skew_hold_buffers {, }])"
+lassign [unfed_rail_report $rail_moved] rail_lines rail_names
+puts $report "unfed rails        [llength $rail_lines] ([join $rail_lines {; }])"
+puts $report "cells moved off    [llength $rail_names] ([join $rail_names {, }])"
 puts $report "cells changed      $changed, nets rerouted [llength [dict keys $touched]]"
 puts $report "router violations  $violations"
 puts $report "short of the deficit [llength $short] [join $short {; }]"
