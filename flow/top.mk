@@ -127,7 +127,7 @@ $(TOP_OUT)/5_6_flat.hash: $(TOP_OUT)/5_6_flat/lists.hash FORCE
 	  $(TOP_OPENROAD_COMMON) $(TOP_SDC)
 
 $(TOP_OUT)/5_6_fix.hash: $(TOP_OUT)/5_6_flat.hash FORCE
-	@$(STAMP) $@ $< flow/top_hold.tcl flow/extract.tcl $(TOP_BACKEND) $(TOP_OPENROAD_COMMON) $(TOP_SDC) $(LIB)/.unpacked_tt
+	@$(STAMP) $@ $< flow/top_hold.tcl flow/top_hold_list.tcl flow/extract.tcl $(TOP_BACKEND) $(TOP_OPENROAD_COMMON) $(TOP_SDC) $(LIB)/.unpacked_tt
 
 $(TOP_OUT)/6_final.hash: $(TOP_OUT)/5_6_fix.hash FORCE
 	@$(STAMP) $@ $< flow/finish.tcl $(TOP_BACKEND) flow/gds.py flow/image.py $(TOP_OPENROAD_COMMON) $(TOP_SDC) \
@@ -237,12 +237,18 @@ $(TOP_OUT)/5_6_flat.spef: $(TOP_OUT)/5_6_flat.odb
 # read +0.8 ps before that route. So the inputs' hold is read as sign-off
 # reads it once more on the routed result and mended by threshold swaps
 # alone, which change no wire (top_hold.tcl, with its step on the clock
-# pin's buffer). This is the top's last fix, 5_6_fix.
+# pin's buffer). The same route can move the top's clock wires, so the
+# paths that start at a register are listed too (top_hold_list.tcl), and
+# the mend reads both lists; its report's count of "input hold paths"
+# then counts every listed endpoint. This is the top's last fix, 5_6_fix.
 $(TOP_OUT)/5_6_fix.odb: $(TOP_OUT)/5_6_fix.hash $(TOP_OUT)/5_6_flat.odb $(TOP_OUT)/5_6_flat.spef $(LIB)/.unpacked_tt
 	rm -f $(TOP_OUT)/5_6_flat_hold_*.txt
 	$(foreach session,$(TOP_HOLD_SESSIONS),$(call top_run,FLOW_HOLD_FROM=5_6_flat \
 	  FLOW_HOLD_MODE=$(firstword $(subst _, ,$(session))) FLOW_HOLD_CORNER=$(lastword $(subst _, ,$(session))) \
 	  openroad -no_init -exit flow/top_hold.tcl,5_6_fix_$(session)) &&) true
+	$(foreach session,$(TOP_HOLD_SESSIONS),$(call top_run,FLOW_HOLD_FROM=5_6_flat \
+	  FLOW_HOLD_MODE=$(firstword $(subst _, ,$(session))) FLOW_HOLD_CORNER=$(lastword $(subst _, ,$(session))) \
+	  openroad -no_init -exit flow/top_hold_list.tcl,5_6_fix_registers_$(session)) &&) true
 	$(call top_run,FLOW_HOLD_FROM=5_6_flat FLOW_HOLD_TO=5_6_fix openroad -no_init -exit flow/top_hold.tcl,5_6_fix)
 
 $(TOP_OUT)/6_final.odb: $(TOP_OUT)/6_final.hash $(TOP_OUT)/5_6_fix.odb
