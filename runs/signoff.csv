@@ -67,21 +67,21 @@ urchin_bgs-base,bench_slice_latency_cycles,11
 urchin_bgs-base,bench_slice_pixels,3072
 urchin_bgs-base,bench_splat_cycles,3072
 urchin_bgs-base,bench_splat_pixels,3072
-urchin_bgs-base,cell_area_um2,990.259
+urchin_bgs-base,cell_area_um2,994.633
 urchin_bgs-base,core_area_um2,166926
 urchin_bgs-base,die_area_um2,168804
 urchin_bgs-base,excepted_endpoints,170
 urchin_bgs-base,exceptions,9
-urchin_bgs-base,hold_slack_ns,0.00528
+urchin_bgs-base,hold_slack_ns,0.003013
 urchin_bgs-base,max_delays_ns,24
 urchin_bgs-base,period_ns,1
-urchin_bgs-base,power_mw,207.029
-urchin_bgs-base,setup_slack_ns,0.004159
+urchin_bgs-base,power_mw,207.085
+urchin_bgs-base,setup_slack_ns,0.020657
 urchin_bgs-base,slice_row_overhead_cycles,70.5833
 urchin_bgs-base,splat_row_overhead_cycles,0
 urchin_bgs-base,synth_cells,3342
 urchin_bgs-base,timed_endpoints,5678
-urchin_bgs-base,wire_length_um,177150
+urchin_bgs-base,wire_length_um,177258
 urchin_bgs-round,bench_grid_rows,24
 urchin_bgs-round,bench_iteration_cycles,1619
 urchin_bgs-round,bench_refill_cycles,78
@@ -90,18 +90,18 @@ urchin_bgs-round,bench_slice_latency_cycles,11
 urchin_bgs-round,bench_slice_pixels,3072
 urchin_bgs-round,bench_splat_cycles,3072
 urchin_bgs-round,bench_splat_pixels,3072
-urchin_bgs-round,cell_area_um2,990.259
+urchin_bgs-round,cell_area_um2,994.633
 urchin_bgs-round,core_area_um2,166926
 urchin_bgs-round,die_area_um2,168804
 urchin_bgs-round,excepted_endpoints,170
 urchin_bgs-round,exceptions,9
-urchin_bgs-round,hold_slack_ns,0.00528
+urchin_bgs-round,hold_slack_ns,0.003013
 urchin_bgs-round,max_delays_ns,24
 urchin_bgs-round,period_ns,1
-urchin_bgs-round,power_mw,207.032
-urchin_bgs-round,setup_slack_ns,0.004159
+urchin_bgs-round,power_mw,207.088
+urchin_bgs-round,setup_slack_ns,0.020657
 urchin_bgs-round,slice_row_overhead_cycles,70.5833
 urchin_bgs-round,splat_row_overhead_cycles,0
 urchin_bgs-round,synth_cells,3342
 urchin_bgs-round,timed_endpoints,5678
-urchin_bgs-round,wire_length_um,177150
+urchin_bgs-round,wire_length_um,177258
