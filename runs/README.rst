@@ -306,3 +306,14 @@ aside.
      - 990.3 (own cells)
      - 6,585
      - 16_start_core_reset.rst
+   * - the top's unfed rail, the last flat endpoints and a register hold path, on the top of ``868eda6`` from ``5_6_hold``; SIGNOFF PASS at all five runs
+     - urchin_bgs, both revisions
+     - final
+     - +0.022 (sign-off's: +0.0207; flat: +0.004)
+     - 0.000
+     - +0.018 / +0.003 (sign-off's: +0.0030 at FF)
+     - none in any channel, in every global route
+     - 0 router markers, DRC clean
+     - 994.6 (own cells)
+     - 6,645
+     - 17_top_rail_and_flat.rst

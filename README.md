@@ -12,7 +12,7 @@ full-range clamp made as a metal-only ECO on the routed round tile.
 
 ![routed top](runs/top_final.png)
 
-The routed top of `make signoff` at `868eda6`, M2 to M4 from its GDS
+The routed top of `runs/17_top_rail_and_flat.rst` (built at `1362d1c`), M2 to M4 from its GDS
 (written by `flow/gds_image.py` under `make top-final`): the four tiles in a
 row along the south edge, each with its eight SRAMs as gaps, the
 splat-and-slice unit north of them at the centre with its eight caches, and
@@ -25,56 +25,47 @@ The top's RTL changed at `ce74687`: a START that the core takes before a
 core reset now completes with OKAY, as the Urchin-BGS interface (Start)
 asks. `make signoff` at `868eda6`, in a build folder that began empty,
 built the partitions again from their committed scripts, the round tile
-by its ECO, and the top from synthesis (`runs/16_start_core_reset.rst`). The
-figures in the targets table below come from that build's sign-off runs
-and own checks.
+by its ECO, and the top from synthesis (`runs/16_start_core_reset.rst`).
+That top failed sign-off's `ir` (VDD 4.51%) and flat timing (func SS
+setup -16 ps). On the same build, the top's flat fix stage then moved the
+26 cells off the one rail that the top's grid does not reach (the VDD
+rail of the first row above the tiles), clocked the east edge's short
+port paths' registers later within margins, and the last hold fix listed
+the hold paths that start at a register as well
+(`runs/17_top_rail_and_flat.rst`). The figures below come from that
+layout: the top's stages from `5_6_flat` on were built by `make
+top-final` at `9f44e1f` and `1362d1c`, its main figures recorded by `make
+signoff-record` (`58b79c9`), and the five `--release` runs made by hand
+with the commands of `make signoff` at `58b79c9`:
 
 | level | revision | verdict |
 |---|---|---|
 | `bgs_tile` | base | SIGNOFF PASS, 29 passed (`--release`) |
 | `bgs_splat_slice` | both | SIGNOFF PASS, 29 passed (`--release`) |
 | `bgs_tile` (`signoff/bgs_tile_round.toml`) | round | SIGNOFF PASS, 30 passed, `frozen` included (`--release`) |
-| `urchin_bgs` | base | SIGNOFF FAIL, 29 passed, `ir` failed (`--release`) |
-| `urchin_bgs` (`-D rev=round`) | round | SIGNOFF FAIL, 29 passed, `ir` failed (`--release`) |
+| `urchin_bgs` | base | SIGNOFF PASS, 30 passed (`--release`) |
+| `urchin_bgs` (`-D rev=round`) | round | SIGNOFF PASS, 30 passed (`--release`) |
 
-`make signoff` at `868eda6` did not pass, on two misses of the top's
-layout, and nothing at this commit mends the first. Sign-off's `ir` check fails in both hierarchies: the static drop
-on VDD is 4.51% against the top's 2.2%, at `clkbuf_3_5_1_core_clk`, a clock
-buffer in the first row above the third tile. That row's VDD rail lies
-below the ends of the top's M5 straps over the tile (they start at
-142.27 um, the rail lies at 141.75 um), so it is fed only along the rail
-from beyond the tile's edges, 40 and 92 um from the buffer; the 78 cells
-under 686 mV all sit on it. And flat timing, which `make signoff`
-now judges on slack, misses setup at func SS: -16 ps over 25 endpoints with the
-base tile and -12 ps over 14 with the round tile, all port paths of the
-east edge (`slice_out_ready` and `slice_in_valid` into the east edge's
-registers and `slice_out_chroma`). Flat timing counts port budgets from
-the mean clock arrival of the whole hierarchy, and the east edge's
-registers are clocked 30 ps before it; the flat fix stage's threshold swaps
-did not reach the deficit. The miss is listed in `signoff/pending`.
-Every other own check passed. Since that run, the flat fix stage also clocks a short path's register
-later, within margins (`flow/README.rst`). Run once on a copy of that
-top's database, outside `make`, it left -8 ps on 2 endpoints in base and
--7 ps on 1 in round (`runs/16_start_core_reset.rst`); `make` has not built
-the top with it, so the figures below are those of `868eda6`. The command records no `--release` run, so the
-top's main figures were first recorded by the runs that `make
-signoff-record` now makes, and the top's two `--release` runs were then
-made by hand beside each other.
+The top's own checks (`make signoff-checks-top`) passed on that layout,
+flat timing met at every mode and corner in both hierarchies included.
+The partitions' own checks were not run again: their inputs are those of
+`868eda6`, where they passed with the round ECO's `MISS clock_wiring`
+line (`signoff/pending`). `make signoff` was not run in one call from an
+empty build folder at this commit; the stages up to the top's `5_6_hold`
+and the partitions are the build of `868eda6`.
 
 No ECO script or patch is left unused by this layout: the round and full
 ECOs act on the tile, which did not change.
 
-The figures below come from the five `report.json` files of the sign-off
-runs at `868eda6` and from its own checks' logs (`runs/16_start_core_reset.rst`).
 Figures that pass through an SRAM pin rest on the macros' typical-only
 views and are estimates.
 
 | target | specification | base | round | run |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz at SS, 0.63 V, 100 C | tile +5.6 ps, unit +3.7 ps, top +4.2 ps | round tile +5.6 ps, top +4.2 ps | signoff `slack` |
-| core clock, hold at FF | met | tile +6.0 ps, unit +2.1 ps, top +5.3 ps | round tile +6.0 ps, top +5.3 ps | signoff `slack` |
-| fabric clock | 500 MHz, asynchronous | met, port skew 6.9 ps at SS | as base | signoff `slack`, `clocks` |
-| flat timing of the top | every mode and corner | missed: func SS setup -16 ps (25 endpoints); func FF hold +2 ps | missed: func SS setup -12 ps (14 endpoints); func FF hold +2 ps | `make flat-timing FLAT_REQUIRE_MET=1` |
+| core clock, setup at SS | 1.0 GHz at SS, 0.63 V, 100 C | tile +5.6 ps, unit +3.7 ps, top +20.7 ps | round tile +5.6 ps, top +20.7 ps | signoff `slack` |
+| core clock, hold at FF | met | tile +6.0 ps, unit +2.1 ps, top +3.0 ps | round tile +6.0 ps, top +3.0 ps | signoff `slack` |
+| fabric clock | 500 MHz, asynchronous | met, port skew 7.4 ps at SS | as base | signoff `slack`, `clocks` |
+| flat timing of the top | every mode and corner | met: func SS setup +4 ps, func FF hold +2 ps | met: func SS setup +4 ps, func FF hold +2 ps | `make flat-timing FLAT_REQUIRE_MET=1` |
 | iteration time | about 1,600 cycles (goal at most 1,700) | 1,619 cycles | 1,619 cycles | bench `+test=workload` |
 | slice latency | at most 13 cycles | 11 cycles, fixed | 11 cycles | bench `+test=workload` |
 | splat overhead per grid row | goal at most 80 cycles | 0 (3,072 cycles for 3,072 pixels) | 0 | bench `+test=workload` |
@@ -82,15 +73,15 @@ views and are estimates.
 | cells, all levels | about 118,000 placed | 116,228 final | 116,268 final | signoff `levels` figures |
 | tile cells | about 22,000 placed | 27,116 placed, 30,989 final | 31,019 final | place report, signoff |
 | unit cells | about 20,000 placed | 14,565 placed, 17,282 final | as base | place report, signoff |
-| top cells of its own | about 10,000 | 6,585 final | as base | signoff |
-| SLVT share | at most 28% of cells | tile 5.22%, unit 6.39%, top 7.02% | not measured on the round tile's layout | `check-slvt` |
+| top cells of its own | about 10,000 | 6,645 final | as base | signoff |
+| SLVT share | at most 28% of cells | tile 5.22%, unit 6.39%, top 6.95% | not measured on the round tile's layout | `check-slvt` |
 | outlines | tile square, unit and top 2:1, 52% start | tile 131.76 um square (52.23%), unit 103.14 x 51.57 um (52.02%), top 581.04 x 290.52 um with 12.0 um channels | as base | `check-floorplan`, `check-floorplan-top` |
 | global-route overflow | none in any macro channel | none in any channel of the three levels, in every global route | as base | `check-channels` |
 | router markers, DRC | none | 0 and 0 at every level (on the windows that the command draws) | 0 and 0 | signoff `routing`, `drc` |
 | LVS | clean | clean at every level (traced, no LVS deck in the kit) | clean | signoff `lvs` |
-| static IR drop | 0.8% in a partition, 2.2% at the top | tile 0.68%, unit 0.60% (overestimates, with the added macro power); top VDD 4.51%, missed, VSS 2.06% | as base | signoff `ir` |
-| port skew | at most 50 ps | tile 25.4 ps, unit 25.2 ps, top 10.6 ps | as base | signoff `clocks` |
-| clock-pin slew | at most 60 ps at TT | tile 35.9 ps, unit 33.2 ps, top 21.6 ps | as base | signoff `clocks` |
+| static IR drop | 0.8% in a partition, 2.2% at the top | tile 0.68%, unit 0.60% (overestimates, with the added macro power); top VDD 1.78%, VSS 2.06% | as base | signoff `ir` |
+| port skew | at most 50 ps | tile 25.4 ps, unit 25.2 ps, top 28.5 ps | as base | signoff `clocks` |
+| clock-pin slew | at most 60 ps at TT | tile 35.9 ps, unit 33.2 ps, top 21.9 ps | as base | signoff `clocks` |
 | ECO | at most 300 cells added or resized, none moved over 5 um, no flop or port added, clock tree frozen | | 70 added, 18 spare gates taken, 0 resized, 40 removed, 0 moved; macros and the clock tree's cells and sinks unchanged; 16 of 871 clock nets rewired, a miss (`signoff/pending`) | `make check-eco`, signoff `frozen` |
 | mutants, at the release bars | the specification's bars | tile 86.7% and 90% in control, unit 96.7% and 100%, top 100% and 90% | round tile 86.7% and 90%, top 100% and 90% | signoff `mutants` |
 | coverage | 90% of lines and branches | tile 100% and 100%, unit 100% and 99.0%, top 100% and 99.8% | round tile 100% and 100%, top 100% and 99.8% | signoff `coverage` |
@@ -105,7 +96,7 @@ the routed round tile by a metal-only ECO (`make eco-full`,
 continued: the full tile's sign-off fails on `routing` alone, so release
 1.1 is not declared, and `make signoff` leaves full out unless
 `SIGNOFF_REVISIONS="base round full"` asks for it. The full top was not
-run on the top laid out at `868eda6`. What stood at `5bd9b38`, on a build
+run on the top laid out since `868eda6`. What stood at `5bd9b38`, on a build
 whose base and round databases were release 1.0's:
 
 | item | result | run |
@@ -154,10 +145,6 @@ Its figures are in `runs/14_release.rst`.
 
 ## Open items and limits of the figures
 
-- Flat timing of the top laid out at `868eda6` misses setup at func SS in
-  both hierarchies (Where the design stands), so `make signoff` fails on
-  its own checks. The flat fix stage swaps thresholds only, and most cells
-  on these paths were SLVT already.
 - The round ECO's route rewired 16 clock nets of the base tile (the roots
   and first levels of its trees), against the specification's frozen
   clock tree; cells and sinks are unchanged (`signoff/pending`, the
@@ -168,9 +155,13 @@ Its figures are in `runs/14_release.rst`.
 - `drc` runs the deck on the windows that the command draws and leaves out
   the rules that the kit's own blocks break. `lvs` traces metal and vias to
   the cells' pins, since the kit has no LVS deck.
-- Sign-off's `ir` check fails at the top in both hierarchies: VDD drop
-  4.51% against 2.2%, on the rail of the first row above the third tile
-  (Where the design stands).
+- The top's unfed rail (the VDD rail of the first row above the tiles,
+  below the ends of the top's M5 straps) is mended by keeping cells off
+  it in the flat fix stage, not by the grid (`flow/README.rst`, Power).
+- The top's last hold fix reads setup at -0.614 ns in its own session
+  after its swaps, where a fresh session of the same database reads
+  +0.022 ns and sign-off +20.7 ps; the cause was not found
+  (`runs/17_top_rail_and_flat.rst`).
 - The `rtl` check rests some compare points on 20,000 random cycles, not
   on a proof: the tile's 140 of 17,624 (164 in round; `u_jacobi`
   `scaled_high` bits) and the top's 5 of 4,032 (`u_sequencer.area` bits).
@@ -232,8 +223,7 @@ ECO, its checks and its runs. A new layout's figures go to
 `runs/signoff.csv` first, by `make signoff-record`, since the command
 compares a `--release` run with that record and writes none itself. The
 run is longer than a working session on 15 cores and 47 GB; a second call
-in the same build folder goes on from the stages that are built. At this
-commit it fails on flat timing (Open items above). `make handoff` writes the hand-off views of every
+in the same build folder goes on from the stages that are built. `make handoff` writes the hand-off views of every
 level and revision, and `make handoff-check` reads them back (Urchin-BGS
 integration notes).
 
