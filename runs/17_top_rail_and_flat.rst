@@ -162,8 +162,8 @@ The top's main figures were recorded first (``make signoff-record`` at
 ``1362d1c``, 8 checks passed in each hierarchy; committed as
 ``58b79c9``). A first record run, started while the tile's sign-off run
 was rewriting its ``report.json``, stopped its ``power`` check on that
-missing file and was made again. The five ``--release`` runs were made by
-hand with the commands of ``make signoff``: the partitions' at ``9f44e1f``
+missing file and was made again. The five ``--release`` runs were made
+outside ``make`` with the commands of ``make signoff``: the partitions' at ``9f44e1f``
 (2 cores each, beside the flat fix stage; the partitions did not change),
 the top's at ``58b79c9`` (7 cores each, side by side, 23:27 to 01:05)::
 
@@ -289,7 +289,8 @@ What was not run or stays weak
 - The stages up to ``5_6_hold`` and the partitions are the build of
   ``868eda6``; ``make signoff`` was not run in one call from an empty
   build folder at this commit. The partition runs and the top's runs
-  below were made by hand with the commands that ``make signoff`` uses.
+  below were made outside ``make`` with the commands that ``make signoff``
+  uses.
 - The unfed rail is mended by moving cells off it, not by the grid: a new
   floorplan of the top would keep that row clear from placement on or
   reach it with the straps.

@@ -35,8 +35,8 @@ the hold paths that start at a register as well
 (`runs/17_top_rail_and_flat.rst`). The figures below come from that
 layout: the top's stages from `5_6_flat` on were built by `make
 top-final` at `9f44e1f` and `1362d1c`, its main figures recorded by `make
-signoff-record` (`58b79c9`), and the five `--release` runs made by hand
-with the commands of `make signoff` at `58b79c9`:
+signoff-record` (`58b79c9`), and the five `--release` runs made outside
+`make` with the commands of `make signoff` at `58b79c9`:
 
 | level | revision | verdict |
 |---|---|---|
