@@ -90,8 +90,47 @@ path stayed short, and no wire changed. The stage's report counts them as
 
 The mend session's last line read setup at -0.614 ns (SS) in the flow's
 reading after those swaps, while the final stage's fresh reading of the
-same cells reads +0.022 ns and sign-off +20.7 ps; the cause of that
-in-session figure was not found.
+same cells reads +0.022 ns and sign-off +20.7 ps. The probes below, run
+on that build's ``5_6_flat`` and ``5_6_fix`` databases with the session
+set-up of ``flow/top_hold.tcl`` (both corners, ``5_6_flat.spef``), show
+that the figure is the session's reading, not the layout's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - worst setup at SS
+   * - ``5_6_flat.odb``, no change
+     - +22.25 ps
+   * - ``5_6_flat.odb``, the 8 swaps by ``replace_cell`` alone, read
+       after each swap
+     - +22.25 ps after every swap; hold at FF +3.01 ps after the last
+   * - ``5_6_fix.odb`` (the stage's result), no change
+     - +22.25 ps, hold +3.01 ps
+   * - ``flow/top_hold.tcl`` itself on ``5_6_flat.odb``, then in the same
+       session ``sta::worst_slack``, ``report_tns`` and
+       ``find_timing_paths -path_delay max -corner ss -slack_max 0``
+     - ``worst_slack`` -614.26 ps and TNS -2,308.5 ps, while the path
+       search finds no path under 0 and ``report_checks`` reads +22.25 ps
+       in the worst group
+
+So the session's worst-slack and TNS figures go stale when the step's
+``find_timing_paths -from -to`` queries run between cell swaps; the paths
+themselves read as a new session does. A probe that called
+``sta::worst_slack`` inside a trace on ``replace_cell`` stopped OpenROAD
+with signal 11, so the query that leaves them stale was not isolated. The
+stage's last report line still uses ``sta::worst_slack``; the sign-off
+and the final stage read the database afresh. The probe that gave the
+last row, as run (``FLOW_HOLD_TO=probe_fix``, outside make)::
+
+    source $::env(FLOW_ROOT)/flow/top_hold.tcl
+    puts "W1 worst_slack ss max [sta::worst_slack -corner ss -max]"
+    set paths [find_timing_paths -path_delay max -corner ss -slack_max 0 \
+      -group_path_count 20 -endpoint_path_count 1]
+    puts "negative max paths at ss: [llength $paths]"
+    puts "W2 worst_slack ss max [sta::worst_slack -corner ss -max]"
+    report_worst_slack -max -digits 3
+    report_tns -digits 3
 
 The layout
 ----------

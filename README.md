@@ -158,9 +158,12 @@ Its figures are in `runs/14_release.rst`.
 - The top's unfed rail (the VDD rail of the first row above the tiles,
   below the ends of the top's M5 straps) is mended by keeping cells off
   it in the flat fix stage, not by the grid (`flow/README.rst`, Power).
-- The top's last hold fix reads setup at -0.614 ns in its own session
-  after its swaps, where a fresh session of the same database reads
-  +0.022 ns and sign-off +20.7 ps; the cause was not found
+- The top's last hold fix prints setup at -0.614 ns at the end of its own
+  session, where a fresh session of its database reads +0.022 ns and
+  sign-off +20.7 ps. In that session the worst-slack and TNS figures are
+  stale (-614 ps, TNS -2,308 ps) while its path search finds no path
+  under 0; the swaps alone read +22 ps. The query that leaves them stale
+  was not isolated, and the stage's report line still prints that figure
   (`runs/17_top_rail_and_flat.rst`).
 - The `rtl` check rests some compare points on 20,000 random cycles, not
   on a proof: the tile's 140 of 17,624 (164 in round; `u_jacobi`
