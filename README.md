@@ -48,11 +48,24 @@ signoff-record` (`58b79c9`), and the five `--release` runs made outside
 
 The top's own checks (`make signoff-checks-top`) passed on that layout,
 flat timing met at every mode and corner in both hierarchies included.
-The partitions' own checks were not run again: their inputs are those of
-`868eda6`, where they passed with the round ECO's `MISS clock_wiring`
-line (`signoff/pending`). `make signoff` was not run in one call from an
-empty build folder at this commit; the stages up to the top's `5_6_hold`
-and the partitions are the build of `868eda6`.
+The partitions' inputs are those of `868eda6`, where their own checks
+passed with the round ECO's `MISS clock_wiring` line (`signoff/pending`).
+
+`make signoff` from an empty build folder was started at `8acf4c5`, whose
+scripts, RTL and constraints are those of this commit, and is not
+finished: its first call ended with its working session in the top's
+routed repair (`5_4_repair`), and a second call in the same folder goes
+on from there. Up to that point:
+
+| item | result of that call |
+|---|---|
+| tile, unit and round tile databases and netlists (`6_final`) | equal byte for byte to those of the build above (the GDS files, which carry their write dates, were not compared) |
+| the top's synthesis netlist and its databases up to `5_3_route` | equal byte for byte to those of the build above |
+| the partitions' own checks (`signoff-checks-partitions`) | passed, with the round ECO's `MISS clock_wiring` line |
+| `bgs_tile`, `--release` | SIGNOFF PASS, 29 passed |
+| `bgs_splat_slice`, `--release` | SIGNOFF PASS, 29 passed |
+| `bgs_tile` round (`signoff/bgs_tile_round.toml`), `--release` | SIGNOFF PASS, 30 passed |
+| the top from `5_4_repair` on, its hand-off views, its two `--release` runs and its own checks | not run yet in that folder |
 
 No ECO script or patch is left unused by this layout: the round and full
 ECOs act on the tile, which did not change.
@@ -145,6 +158,10 @@ Its figures are in `runs/14_release.rst`.
 
 ## Open items and limits of the figures
 
+- `make signoff` from an empty build folder at this commit's scripts has
+  not finished: the top from its routed repair on, the hand-off views, the
+  top's two `--release` runs and its own checks are still to run in that
+  folder (Where the design stands).
 - The round ECO's route rewired 16 clock nets of the base tile (the roots
   and first levels of its trees), against the specification's frozen
   clock tree; cells and sinks are unchanged (`signoff/pending`, the
