@@ -54,18 +54,18 @@ passed with the round ECO's `MISS clock_wiring` line (`signoff/pending`).
 `make signoff` from an empty build folder was started at `8acf4c5`, whose
 scripts, RTL and constraints are those of this commit, and is not
 finished: its first call ended with its working session in the top's
-routed repair (`5_4_repair`), and a second call in the same folder goes
+fix stage (`5_5_fix`), and a second call in the same folder goes
 on from there. Up to that point:
 
 | item | result of that call |
 |---|---|
 | tile, unit and round tile databases and netlists (`6_final`) | equal byte for byte to those of the build above (the GDS files, which carry their write dates, were not compared) |
-| the top's synthesis netlist and its databases up to `5_3_route` | equal byte for byte to those of the build above |
+| the top's synthesis netlist and its databases up to `5_4_repair` | equal byte for byte to those of the build above |
 | the partitions' own checks (`signoff-checks-partitions`) | passed, with the round ECO's `MISS clock_wiring` line |
 | `bgs_tile`, `--release` | SIGNOFF PASS, 29 passed |
 | `bgs_splat_slice`, `--release` | SIGNOFF PASS, 29 passed |
 | `bgs_tile` round (`signoff/bgs_tile_round.toml`), `--release` | SIGNOFF PASS, 30 passed |
-| the top from `5_4_repair` on, its hand-off views, its two `--release` runs and its own checks | not run yet in that folder |
+| the top from `5_5_fix` on, its hand-off views, its two `--release` runs and its own checks | not run yet in that folder |
 
 No ECO script or patch is left unused by this layout: the round and full
 ECOs act on the tile, which did not change.
@@ -159,7 +159,7 @@ Its figures are in `runs/14_release.rst`.
 ## Open items and limits of the figures
 
 - `make signoff` from an empty build folder at this commit's scripts has
-  not finished: the top from its routed repair on, the hand-off views, the
+  not finished: the top from its fix stage (`5_5_fix`) on, the hand-off views, the
   top's two `--release` runs and its own checks are still to run in that
   folder (Where the design stands).
 - The round ECO's route rewired 16 clock nets of the base tile (the roots
