@@ -317,3 +317,14 @@ aside.
      - 994.6 (own cells)
      - 6,645
      - 17_top_rail_and_flat.rst
+   * - ``make signoff`` from an empty build folder at ``5e51c05``, not finished; partitions SIGNOFF PASS, the top built to ``6_final``
+     - every level, both revisions
+     - final (top's checks and ``--release`` runs not ended)
+     - +0.022 (top, flow's reading)
+     - 0.000
+     - +0.018 / +0.003 (top)
+     - none in any channel of the partitions (their check); the top's check not run
+     - top: 0 router markers after its fix stages (165 after the routed repair)
+     - 994.6 (top's own cells)
+     - 6,645
+     - 18_clean_signoff.rst

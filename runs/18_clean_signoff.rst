@@ -1,0 +1,172 @@
+make signoff from an empty build folder on the START fix's scripts
+==================================================================
+
+The requirements count the design as signed off when one ``make
+signoff`` run, which rebuilds every level from a clean checkout, gives
+SIGNOFF PASS at every level and the project's own checks pass. The
+layout of ``17_top_rail_and_flat.rst``, whose five ``--release`` runs read
+SIGNOFF PASS, was built in steps at ``868eda6``, ``9f44e1f`` and
+``1362d1c``, and those runs were made outside ``make``, so it does not
+count. This record is of the
+``make signoff`` run that is to count. It is not finished.
+
+Calls
+-----
+
+The scripts, RTL, constraints and sign-off files have been the same
+since ``8acf4c5`` (``git diff 8acf4c5 5e51c05`` changes ``README.md`` and
+``runs/17_top_rail_and_flat.rst`` alone).
+
+- A first call at ``8acf4c5``, in an empty build folder, built the
+  partitions, the round tile and the top up to ``5_4_repair``, ran the
+  partitions' own checks and their three ``--release`` runs (SIGNOFF
+  PASS, 29, 29 and 30 passed), and ended with its working session in
+  the top's ``5_5_fix``. Its databases were compared with the build of
+  ``17_top_rail_and_flat.rst`` and were equal byte for byte, up
+  to the top's ``5_4_repair``. That build folder is no longer on the
+  machine, so the run began again.
+- A new call at ``5e51c05`` in a new empty build folder, started at
+  22:42 UTC on 2026-12-29 on 15 cores and 47 GB, is the run below.
+
+The partitions
+--------------
+
+The tile (6 threads) and the unit (4 threads) ran side by side, then the
+round tile by its ECO, beside the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesis to ``6_final`` and views
+     - ``6_final`` figures (flow's report)
+   * - ``bgs_tile``
+     - 22:42 to 00:20 (98 minutes)
+     - 30,989 cells (4,665.1 um2), 56.04%, SLVT 5.22%, setup +6 ps (SS),
+       hold +6 ps (FF)
+   * - ``bgs_splat_slice``
+     - 22:42 to 00:03 (81 minutes)
+     - 17,282 cells (2,124.0 um2), 57.14%, SLVT 6.39%, setup +4 ps (SS),
+       hold +2 ps (FF)
+   * - ``bgs_tile_round`` (``make eco-round``)
+     - 00:21 to 00:45 (24 minutes)
+     - ``6_final`` written at 00:44
+
+Their final databases and netlists equal byte for byte the ones that
+``16_start_core_reset.rst`` lists by sha256 and that the layout of
+``17_top_rail_and_flat.rst`` holds: tile database ``d958ed8e37ab5f2e``,
+tile netlist ``04f4d579f3b08a6e``, unit ``5426861b8c976212`` and
+``0cee591617f498fa``, round tile database ``2877f2f1ef2f5a35``.
+
+The partitions' ``--release`` runs (2 cores each, 00:45 to 01:29)::
+
+    SIGNOFF PASS bgs_splat_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bgs_tile-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bgs_tile-round: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The partitions' own checks (``make signoff-checks-partitions``) ended with
+exit status 0: scan shift, reset X on the synthesized and final
+netlists, SLVT share (tile 5.224% of 30,989 cells, unit 6.388% of
+17,282), channel overflow in every route with the check's self-test, the
+floorplan, the round ECO's limits (``PASS every limit``, with the ``MISS
+clock_wiring`` line of 16 of 871 clock nets that ``signoff/pending``
+lists) and the normalizers' equivalence (6,566 of 6,566 points, three
+times).
+
+The top
+-------
+
+The top's stages, on 12 threads, beside the round tile, the partitions'
+runs and their checks. Each stage report reads the same figures as the
+same stage in ``16_start_core_reset.rst`` (up to ``5_6_fix_round``) and
+``17_top_rail_and_flat.rst`` (after it); the databases of those records'
+build are not on the machine, so they were not compared byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result (flow's report)
+     - ended
+   * - synthesis
+     - 3,342 cells of its own, 1,060 flops, 500.0 um2
+     - 00:20
+   * - floorplan, grid, placement
+     - 5,473 own cells; setup -33 ps (SS), hold -1 ps (FF, ideal clocks)
+     - 00:35
+   * - clock tree, global route
+     - 6,222 cells, 171 clock and 320 hold buffers; setup -14 ps, hold +2 ps
+     - 00:40
+   * - detailed route
+     - 0 markers; setup +8 ps (SS), hold -19 ps (FF)
+     - 01:05
+   * - routed repair
+     - 281 cells changed, 560 nets rerouted, 165 markers left
+     - 01:49
+   * - fix
+     - 36 cells changed, 55 nets rerouted, 0 markers; setup +8 ps, hold +9 ps
+     - 02:16
+   * - fix round
+     - 4 cells changed, 8 nets rerouted, 0 markers; setup +10 ps, hold +8 ps
+     - 02:46
+   * - hold (inputs as sign-off reads them)
+     - 0 input hold paths under 3 ps, no cell changed
+     - 02:47
+   * - flat fix
+     - 107 port paths under 2 ps listed (56 endpoints), 122 cells swapped,
+       40 clock delay cells and 20 of their hold cells, the 26 cells on the
+       unfed rail moved off, 86 cells changed, 141 nets rerouted, 0 markers,
+       none short of its deficit; setup +11 ps, hold +5 ps
+     - 03:18
+   * - last hold fix
+     - 6 input hold paths under 3 ps, 8 cells swapped; hold +3 ps (its
+       report line still prints setup -0.614 ns, the stale reading that
+       ``17_top_rail_and_flat.rst`` explains)
+     - 03:20
+   * - final
+     - 6,645 cells (994.6 um2), 45.52% utilization, SLVT 6.95%; setup
+       +22 ps (SS), hold +3 ps (FF)
+     - 03:21, GDS and pictures
+   * - hand-off views (``make handoff``), base and round
+     - written
+     - 03:25
+
+Where it stopped
+----------------
+
+The top's flow ended at 03:21 and ``make handoff`` at 03:25. The top's
+own checks (``make signoff-checks-top``) and its base ``--release`` run (7
+cores) then started side by side at 03:27, and the round ``--release`` run
+waits for the checks. At 04:05, when this record was written, the base run
+had passed 26 of its checks (``drc``, ``levels``, ``goals`` and ``record``
+still running) and the checks were in the scan flush; neither is a result,
+since the end of the working session stops them, and the next call runs
+both again. The run therefore stopped after the top's hand-off views.
+
+The top's own checks began by building ``5_6_flat``, ``5_6_fix`` and
+``6_final`` again (03:27 to 03:58). In one call of ``make signoff`` the
+top's flow computes its stamps when it starts (00:21), before the round
+ECO beside it has written the round tile; the stamp of the flat fix's
+lists names the round tile's netlist and parasitics, so it changed once
+they existed, and the checks' own ``make`` found the stage out of date.
+The flat lists themselves were made at 02:50 from the round tile's files
+and were not made again. The second build equals the first byte for byte
+(sha256 of ``5_6_flat.odb``, ``5_6_fix.odb``, ``6_final.odb`` and
+``6_final.v``; ``5_6_flat.spef`` differs in its ``*DATE`` line alone):
+``5_6_flat.odb`` ``6fd94eece66e9c13``, ``6_final.odb``
+``8a6f8520ae12e34a``, ``6_final.v`` ``6d7b2dc7f5e97a47``. The base run
+read those files while they were written again. ``flow/top.mk`` is
+unchanged, since a changed script starts the run again; a call in a
+folder whose stamps are already those of the built round tile does not
+rebuild the stage.
+
+What is left for the run is a second call of ``make signoff`` in the same
+build folder. It goes on from the built stages (``flow/stamp.sh`` reruns a
+stage only when the content of its inputs changes) and runs the
+partitions' own checks and ``--release`` runs again, as every call does,
+then the top's own checks and its base and round ``--release`` runs. If
+the folder is lost, the run begins again from an empty folder: on this
+machine the partitions took 98 minutes and everything up to the top's
+hand-off views 4 h 43 min (22:42 to 03:25), and the top's checks and its
+two ``--release`` runs come after that, so the whole run is longer than
+one working session.

@@ -21,24 +21,30 @@ registers beside their pins on the east and west edges.
 
 ## Where the design stands
 
-The top's RTL changed at `ce74687`: a START that the core takes before a
-core reset now completes with OKAY, as the Urchin-BGS interface (Start)
-asks. `make signoff` at `868eda6`, in a build folder that began empty,
-built the partitions again from their committed scripts, the round tile
-by its ECO, and the top from synthesis (`runs/16_start_core_reset.rst`).
-That top failed sign-off's `ir` (VDD 4.51%) and flat timing (func SS
-setup -16 ps). On the same build, the top's flat fix stage then moved the
-26 cells off the one rail that the top's grid does not reach (the VDD
-rail of the first row above the tiles), clocked the east edge's short
-port paths' registers later within margins, and the last hold fix listed
-the hold paths that start at a register as well
-(`runs/17_top_rail_and_flat.rst`). The figures below come from that
-layout: the top's stages from `5_6_flat` on were built by `make
-top-final` at `9f44e1f` and `1362d1c`, its main figures recorded by `make
-signoff-record` (`58b79c9`), and the five `--release` runs made outside
-`make` with the commands of `make signoff` at `58b79c9`:
+Base and round are not signed off. The requirements count the design as
+signed off when one `make signoff` run, which rebuilds every level from a
+clean checkout, gives SIGNOFF PASS at every level and the project's own
+checks pass; no such run has finished since the top's RTL changed at
+`ce74687`, where a START that the core takes before a core reset came to
+complete with OKAY, as the Urchin-BGS interface (Start) asks.
 
-| level | revision | verdict |
+The last finished layout is the top built at `1362d1c`. `make signoff` at
+`868eda6`, in a build folder that began empty, built the partitions again
+from their committed scripts, the round tile by its ECO, and the top from
+synthesis (`runs/16_start_core_reset.rst`). That top failed sign-off's
+`ir` (VDD 4.51%) and flat timing (func SS setup -16 ps). On the same
+build, the top's flat fix stage then moved the 26 cells off the one rail
+that the top's grid does not reach (the VDD rail of the first row above
+the tiles), clocked the east edge's short port paths' registers later
+within margins, and the last hold fix listed the hold paths that start at
+a register as well (`runs/17_top_rail_and_flat.rst`). The figures below
+come from that layout: the top's stages from `5_6_flat` on were built by
+`make top-final` at `9f44e1f` and `1362d1c`, its main figures recorded by
+`make signoff-record` (`58b79c9`), and the five `--release` runs made
+outside `make` with the commands of `make signoff` at `58b79c9`. Built at
+three commits, that layout does not count as a `make signoff` run.
+
+| level | revision | verdict on the layout of `1362d1c` |
 |---|---|---|
 | `bgs_tile` | base | SIGNOFF PASS, 29 passed (`--release`) |
 | `bgs_splat_slice` | both | SIGNOFF PASS, 29 passed (`--release`) |
@@ -51,21 +57,24 @@ flat timing met at every mode and corner in both hierarchies included.
 The partitions' inputs are those of `868eda6`, where their own checks
 passed with the round ECO's `MISS clock_wiring` line (`signoff/pending`).
 
-`make signoff` from an empty build folder was started at `8acf4c5`, whose
-scripts, RTL and constraints are those of this commit, and is not
-finished: its first call ended with its working session in the top's
-fix stage (`5_5_fix`), and a second call in the same folder goes
-on from there. Up to that point:
+`make signoff` from an empty build folder at `5e51c05`, whose scripts,
+RTL, constraints and sign-off files are those of this commit, is the run
+that is to count, and it is not finished (`runs/18_clean_signoff.rst`):
+it built every level to GDS and the hand-off views, and the top's own
+checks and its two `--release` runs had not ended when its working
+session did. A second call in the same folder goes on from the stages
+that are built. So far:
 
-| item | result of that call |
+| item | result of that run |
 |---|---|
-| tile, unit and round tile databases and netlists (`6_final`) | equal byte for byte to those of the build above (the GDS files, which carry their write dates, were not compared) |
-| the top's synthesis netlist and its databases up to `5_4_repair` | equal byte for byte to those of the build above |
+| tile and unit databases and netlists, round tile database (`6_final`) | equal byte for byte (sha256) to those of the layout above; the GDS files, which carry their write dates, were not compared |
 | the partitions' own checks (`signoff-checks-partitions`) | passed, with the round ECO's `MISS clock_wiring` line |
 | `bgs_tile`, `--release` | SIGNOFF PASS, 29 passed |
 | `bgs_splat_slice`, `--release` | SIGNOFF PASS, 29 passed |
 | `bgs_tile` round (`signoff/bgs_tile_round.toml`), `--release` | SIGNOFF PASS, 30 passed |
-| the top from `5_5_fix` on, its hand-off views, its two `--release` runs and its own checks | not run yet in that folder |
+| the top's stages from synthesis to `6_final` | each stage's report gives the figures that `runs/16_start_core_reset.rst` and `runs/17_top_rail_and_flat.rst` give for it (that build's databases are not on the machine, so they were not compared byte for byte) |
+| hand-off views of base and round | written |
+| the top's own checks and its base and round `--release` runs | started and stopped with the working session, no result; the next call runs them |
 
 No ECO script or patch is left unused by this layout: the round and full
 ECOs act on the tile, which did not change.
@@ -158,10 +167,17 @@ Its figures are in `runs/14_release.rst`.
 
 ## Open items and limits of the figures
 
-- `make signoff` from an empty build folder at this commit's scripts has
-  not finished: the top from its fix stage (`5_5_fix`) on, the hand-off views, the
-  top's two `--release` runs and its own checks are still to run in that
-  folder (Where the design stands).
+- Base and round are not signed off: `make signoff` from an empty build
+  folder at this commit's scripts has not finished. The top's own checks
+  and its two `--release` runs are still to run in that folder (Where the
+  design stands, `runs/18_clean_signoff.rst`).
+- In one call of `make signoff`, the top's flow stamps the flat fix's
+  lists before the round ECO beside it has written the round tile, so the
+  top's own checks build `5_6_flat`, `5_6_fix` and `6_final` a second
+  time, while the top's base `--release` run reads them. The second build
+  equals the first byte for byte (`runs/18_clean_signoff.rst`);
+  `flow/top.mk` is unchanged while the run goes on, since a changed script
+  starts it again.
 - The round ECO's route rewired 16 clock nets of the base tile (the roots
   and first levels of its trees), against the specification's frozen
   clock tree; cells and sinks are unchanged (`signoff/pending`, the
