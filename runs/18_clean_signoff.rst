@@ -137,11 +137,16 @@ Where it stopped
 The top's flow ended at 03:21 and ``make handoff`` at 03:25. The top's
 own checks (``make signoff-checks-top``) and its base ``--release`` run (7
 cores) then started side by side at 03:27, and the round ``--release`` run
-waits for the checks. At 04:05, when this record was written, the base run
-had passed 26 of its checks (``drc``, ``levels``, ``goals`` and ``record``
-still running) and the checks were in the scan flush; neither is a result,
-since the end of the working session stops them, and the next call runs
-both again. The run therefore stopped after the top's hand-off views.
+waits for the checks. The base run ended::
+
+    SIGNOFF PASS urchin_bgs-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+At 04:25 the checks had passed the scan flush, reset X on both netlists,
+the SLVT share (6.953% of 6,645 cells) and the first channel reports, and
+were still running; the end of the working session stops them, and the
+next call runs them again with the partitions' runs and the base run.
+The run therefore stopped in the top's own checks, before its round
+``--release`` run.
 
 The top's own checks began by building ``5_6_flat``, ``5_6_fix`` and
 ``6_final`` again (03:27 to 03:58). In one call of ``make signoff`` the
@@ -164,7 +169,8 @@ What is left for the run is a second call of ``make signoff`` in the same
 build folder. It goes on from the built stages (``flow/stamp.sh`` reruns a
 stage only when the content of its inputs changes) and runs the
 partitions' own checks and ``--release`` runs again, as every call does,
-then the top's own checks and its base and round ``--release`` runs. If
+then the top's own checks and its base and round ``--release`` runs
+(the base run's PASS above is not carried over). If
 the folder is lost, the run begins again from an empty folder: on this
 machine the partitions took 98 minutes and everything up to the top's
 hand-off views 4 h 43 min (22:42 to 03:25), and the top's checks and its

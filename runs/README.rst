@@ -319,7 +319,7 @@ aside.
      - 17_top_rail_and_flat.rst
    * - ``make signoff`` from an empty build folder at ``5e51c05``, not finished; partitions SIGNOFF PASS, the top built to ``6_final``
      - every level, both revisions
-     - final (top's checks and ``--release`` runs not ended)
+     - final (top base ``--release`` SIGNOFF PASS; top checks not ended, round not run)
      - +0.022 (top, flow's reading)
      - 0.000
      - +0.018 / +0.003 (top)

@@ -60,9 +60,10 @@ passed with the round ECO's `MISS clock_wiring` line (`signoff/pending`).
 `make signoff` from an empty build folder at `5e51c05`, whose scripts,
 RTL, constraints and sign-off files are those of this commit, is the run
 that is to count, and it is not finished (`runs/18_clean_signoff.rst`):
-it built every level to GDS and the hand-off views, and the top's own
-checks and its two `--release` runs had not ended when its working
-session did. A second call in the same folder goes on from the stages
+it built every level to GDS and the hand-off views, and the top's base
+`--release` run read SIGNOFF PASS (30 passed); the top's own checks had
+not ended and its round `--release` run had not started when its
+working session did. A second call in the same folder goes on from the stages
 that are built. So far:
 
 | item | result of that run |
@@ -74,7 +75,9 @@ that are built. So far:
 | `bgs_tile` round (`signoff/bgs_tile_round.toml`), `--release` | SIGNOFF PASS, 30 passed |
 | the top's stages from synthesis to `6_final` | each stage's report gives the figures that `runs/16_start_core_reset.rst` and `runs/17_top_rail_and_flat.rst` give for it (that build's databases are not on the machine, so they were not compared byte for byte) |
 | hand-off views of base and round | written |
-| the top's own checks and its base and round `--release` runs | started and stopped with the working session, no result; the next call runs them |
+| `urchin_bgs`, `--release` | SIGNOFF PASS, 30 passed (03:27 to 04:20) |
+| the top's own checks | started, stopped with the working session (scan flush, reset X, SLVT share 6.953% and the first channel reports had passed); the next call runs them again |
+| `urchin_bgs` round (`-D rev=round`), `--release` | not started (it waits for the top's own checks) |
 
 No ECO script or patch is left unused by this layout: the round and full
 ECOs act on the tile, which did not change.
@@ -169,7 +172,7 @@ Its figures are in `runs/14_release.rst`.
 
 - Base and round are not signed off: `make signoff` from an empty build
   folder at this commit's scripts has not finished. The top's own checks
-  and its two `--release` runs are still to run in that folder (Where the
+  and its round `--release` run are still to run in that folder (Where the
   design stands, `runs/18_clean_signoff.rst`).
 - In one call of `make signoff`, the top's flow stamps the flat fix's
   lists before the round ECO beside it has written the round tile, so the
