@@ -83,9 +83,10 @@ signoff-eco: signoff-partitions
 # the whole flow: the partitions, the late changes, the top and the
 # hand-off views of the revisions, which the top's sign-off reads
 signoff-flow: signoff-partitions
-	$(MAKE) top-final & top=$$!; \
+	$(MAKE) top-hold & top=$$!; \
 	$(MAKE) signoff-eco || status=1; \
 	wait $$top && test "$${status:-0}" -eq 0
+	$(MAKE) top-final
 	$(MAKE) handoff
 
 # The command's verdict is recorded for each level and mode, from runs
@@ -160,17 +161,20 @@ signoff-checks-full:
 	$(MAKE) gds-layers-selftest || status=1; \
 	test $$status -eq 0
 
-# The top's flow starts once the partitions' views are written. The round
-# tile, the partitions' sign-off runs (on SIGNOFF_PARTITION_CORES each) and
-# their own checks go beside it. Then the hand-off views, and the top's
-# base run beside the top's own checks, and its round run when those end;
-# one top run peaks near 17 GB with its layout checks and the flat timing
-# sessions take about 2 GB each, so this keeps the machine's 47 GB. The
-# full run follows alone on SIGNOFF_LAST_CORES. Every log is printed at the
-# end.
+# The top's flow starts once the partitions' views are written, and goes
+# up to its inputs' hold. The round tile, the partitions' sign-off runs (on
+# SIGNOFF_PARTITION_CORES each) and their own checks go beside it. The
+# top's flat stages read the round tile, so the rest of the top's flow
+# starts once the round tile is written: each stage's stamp is then that
+# of the files that it reads, and no later call builds it again. Then the
+# hand-off views, and the top's base run beside the top's own checks, and
+# its round run when the first of those ends; one top run peaks near 17 GB
+# with its layout checks and the flat timing sessions take about 2 GB each,
+# so this keeps the machine's 47 GB. The full run follows alone on
+# SIGNOFF_LAST_CORES. Every log is printed at the end.
 signoff: signoff-partitions
 	mkdir -p build/signoff
-	$(MAKE) top-final > build/signoff/flow.log 2>&1 & flow=$$!; \
+	$(MAKE) top-hold > build/signoff/flow.log 2>&1 & flow=$$!; \
 	$(MAKE) signoff-eco > build/signoff/eco.log 2>&1; echo $$? > build/signoff/eco.rc; \
 	$(MAKE) signoff-checks-partitions > build/signoff/checks_partitions.log 2>&1 & checks=$$!; \
 	$(call signoff_runs,$(SIGNOFF_PARTITION_RUNS),$(SIGNOFF_PARTITION_CORES),0,$(SIGNOFF_FLAGS)); \
@@ -178,12 +182,14 @@ signoff: signoff-partitions
 	wait $$flow; echo $$? > build/signoff/flow.rc
 	tail -n 20 build/signoff/eco.log build/signoff/flow.log
 	test "$$(cat build/signoff/eco.rc)" = 0 && test "$$(cat build/signoff/flow.rc)" = 0
+	$(MAKE) top-final > build/signoff/final.log 2>&1 || (tail -n 40 build/signoff/final.log; false)
 	$(MAKE) handoff
-	$(MAKE) signoff-checks-top > build/signoff/checks_top.log 2>&1 & checks=$$!; \
-	( $(call signoff_runs,urchin_bgs,$(SIGNOFF_CORES),0,$(SIGNOFF_TOP_FLAGS)) ) & base=$$!; \
-	wait $$checks; echo $$? > build/signoff/checks_top.rc; \
+	rm -f build/signoff/checks_top.rc build/signoff/base.done
+	( $(MAKE) signoff-checks-top > build/signoff/checks_top.log 2>&1; echo $$? > build/signoff/checks_top.rc ) & checks=$$!; \
+	( $(call signoff_runs,urchin_bgs,$(SIGNOFF_CORES),0,$(SIGNOFF_TOP_FLAGS)); touch build/signoff/base.done ) & base=$$!; \
+	while test ! -f build/signoff/base.done && test ! -f build/signoff/checks_top.rc; do sleep 30; done; \
 	$(call signoff_runs,urchin_bgs:round,$(SIGNOFF_CORES),0,$(SIGNOFF_TOP_FLAGS)); \
-	wait $$base
+	wait $$base; wait $$checks
 	$(call signoff_runs,$(SIGNOFF_LAST_RUNS),$(SIGNOFF_LAST_CORES),0,$(SIGNOFF_TOP_FLAGS))
 	cat build/signoff/checks_partitions.log build/signoff/checks_top.log
 	@for log in $(SIGNOFF_LOGS); do tail -n 1 build/signoff/$$log.log; done

@@ -10,7 +10,7 @@ VIEW_STAGE ?= 6_final
 VIEW_CORNERS := SS TT FF
 VIEWS := $(OUT)/views
 
-.PHONY: views top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-repair top-fix top-final
+.PHONY: views top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-repair top-hold top-fix top-final
 
 # typical Liberty, for the TT views
 $(LIB)/.unpacked_tt:
@@ -82,6 +82,8 @@ top-cts: $(TOP_OUT)/5_1_cts.odb
 top-grt: $(TOP_OUT)/5_2_grt.odb
 top-route: $(TOP_OUT)/5_3_route.odb
 top-repair: $(TOP_OUT)/5_4_repair.odb
+# the top up to its inputs' hold, which reads no revision's tile
+top-hold: $(TOP_OUT)/5_6_hold.odb $(TOP_OUT)/5_6_hold.spef
 top-fix: $(TOP_OUT)/5_6_fix.odb
 top-final: $(TOP_OUT)/6_final.gds $(TOP_OUT)/6_final.png $(TOP_OUT)/6_final_gds.png
 
