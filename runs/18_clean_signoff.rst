@@ -176,3 +176,42 @@ machine the partitions took 98 minutes and everything up to the top's
 hand-off views 4 h 43 min (22:42 to 03:25), and the top's checks and its
 two ``--release`` runs come after that, so the whole run is longer than
 one working session.
+
+A third call from an empty folder
+---------------------------------
+
+The build folder of the call above was no longer on the machine, so the
+run began again at ``ff916c9``, in a new empty folder, at 07:15 UTC on
+2026-12-30. ``ff916c9`` changes ``flow/signoff.mk`` and ``flow/top.mk``
+alone: the top's flow goes up to its inputs' hold (``make top-hold``)
+beside the round ECO, and its flat stages and ``6_final`` follow once the
+round tile is written, so that their stamps hold the round tile's files
+and no later call builds them again while a ``--release`` run reads
+them; the top's round ``--release`` run starts when the first of its
+base run and its own checks ends. No stage script, RTL, constraint or
+sign-off file changed, and no stage's stamp reads those two files.
+
+On this machine the stages ran about 1.6 times slower than above:
+
+- tile to ``6_final`` 07:15 to 09:53, unit 07:15 to 09:28, round tile
+  written at 10:52; the same sha256 as above (tile database
+  ``d958ed8e37ab5f2e``, netlist ``04f4d579f3b08a6e``, unit
+  ``5426861b8c976212`` and ``0cee591617f498fa``, round tile database
+  ``2877f2f1ef2f5a35``);
+- the partitions' own checks ended with exit status 0 (10:57), with the
+  same ``MISS clock_wiring`` line;
+- the partitions' ``--release`` runs, to 12:16::
+
+    SIGNOFF PASS bgs_tile-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bgs_splat_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bgs_tile-round: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+- the top: floorplan 09:57, placement 10:21, clock tree and global route
+  10:30, detailed route 11:26, routed repair 13:08, fix 13:56.
+
+The working session ended that call at 13:58, in the top's
+``5_6_fix_round``. The top's stage reports were not read against those
+above, its own checks and its two ``--release`` runs did not start.
+From an empty folder the run needs about 4 h 45 min (above) to 7 h 45 min
+(this machine) to reach the hand-off views, then the top's checks and
+``--release`` runs, so it is longer than one working session.

@@ -57,27 +57,26 @@ flat timing met at every mode and corner in both hierarchies included.
 The partitions' inputs are those of `868eda6`, where their own checks
 passed with the round ECO's `MISS clock_wiring` line (`signoff/pending`).
 
-`make signoff` from an empty build folder at `5e51c05`, whose scripts,
-RTL, constraints and sign-off files are those of this commit, is the run
-that is to count, and it is not finished (`runs/18_clean_signoff.rst`):
-it built every level to GDS and the hand-off views, and the top's base
-`--release` run read SIGNOFF PASS (30 passed); the top's own checks had
-not ended and its round `--release` run had not started when its
-working session did. A second call in the same folder goes on from the stages
-that are built. So far:
+`make signoff` from an empty build folder is the run that is to count,
+and it has not finished (`runs/18_clean_signoff.rst`). The latest call,
+at `ff916c9` (whose stage scripts, RTL, constraints and sign-off files
+are those of `5e51c05`; `flow/signoff.mk` and `flow/top.mk` changed the
+order of the calls), began at 07:15 UTC on 2026-12-30 in an empty folder
+and stopped with its working session in the top's `5_5_fix`, at 13:58.
+An earlier call at `5e51c05`, in a folder that is no longer on the
+machine, reached the top's own checks, and its top base `--release` run
+read SIGNOFF PASS (30 passed); that call's layout does not carry over.
+The latest call so far:
 
-| item | result of that run |
+| item | result of that call |
 |---|---|
 | tile and unit databases and netlists, round tile database (`6_final`) | equal byte for byte (sha256) to those of the layout above; the GDS files, which carry their write dates, were not compared |
-| the partitions' own checks (`signoff-checks-partitions`) | passed, with the round ECO's `MISS clock_wiring` line |
+| the partitions' own checks (`signoff-checks-partitions`) | passed (exit status 0), with the round ECO's `MISS clock_wiring` line |
 | `bgs_tile`, `--release` | SIGNOFF PASS, 29 passed |
 | `bgs_splat_slice`, `--release` | SIGNOFF PASS, 29 passed |
 | `bgs_tile` round (`signoff/bgs_tile_round.toml`), `--release` | SIGNOFF PASS, 30 passed |
-| the top's stages from synthesis to `6_final` | each stage's report gives the figures that `runs/16_start_core_reset.rst` and `runs/17_top_rail_and_flat.rst` give for it (that build's databases are not on the machine, so they were not compared byte for byte) |
-| hand-off views of base and round | written |
-| `urchin_bgs`, `--release` | SIGNOFF PASS, 30 passed (03:27 to 04:20) |
-| the top's own checks | started, stopped with the working session (scan flush, reset X, SLVT share 6.953% and the first channel reports had passed); the next call runs them again |
-| `urchin_bgs` round (`-D rev=round`), `--release` | not started (it waits for the top's own checks) |
+| the top's stages | synthesis to `5_4_repair` written, `5_5_fix` written at 13:56; `5_6_fix_round` onwards, `6_final` and the hand-off views not built |
+| the top's own checks, `urchin_bgs` base and round `--release` | not started |
 
 No ECO script or patch is left unused by this layout: the round and full
 ECOs act on the tile, which did not change.
@@ -171,16 +170,11 @@ Its figures are in `runs/14_release.rst`.
 ## Open items and limits of the figures
 
 - Base and round are not signed off: `make signoff` from an empty build
-  folder at this commit's scripts has not finished. The top's own checks
-  and its round `--release` run are still to run in that folder (Where the
-  design stands, `runs/18_clean_signoff.rst`).
-- In one call of `make signoff`, the top's flow stamps the flat fix's
-  lists before the round ECO beside it has written the round tile, so the
-  top's own checks build `5_6_flat`, `5_6_fix` and `6_final` a second
-  time, while the top's base `--release` run reads them. The second build
-  equals the first byte for byte (`runs/18_clean_signoff.rst`);
-  `flow/top.mk` is unchanged while the run goes on, since a changed script
-  starts it again.
+  folder has not finished. From an empty folder it needs longer than one
+  working session on this machine (the latest call reached the top's
+  `5_5_fix` in 6 h 43 min), so it finishes only where a later call finds
+  the built stages in the same folder (Where the design stands,
+  `runs/18_clean_signoff.rst`).
 - The round ECO's route rewired 16 clock nets of the base tile (the roots
   and first levels of its trees), against the specification's frozen
   clock tree; cells and sinks are unchanged (`signoff/pending`, the
