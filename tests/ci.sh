@@ -90,6 +90,10 @@ for level in urchin_bgs bgs_tile bgs_splat_slice; do
 done
 collect
 
+# the top's bench at two Jacobi lanes, the other value of BGS_LANES, which
+# the layout does not use
+step signoff-urchin_bgs_lanes2 signoff_check signoff/urchin_bgs_lanes2.toml build/ci/urchin_bgs_lanes2 --only design,bench
+
 # the tile through global placement, with its floorplan check and self-test
 step tile-flow make ci-flow
 

@@ -235,7 +235,8 @@ placed tile count is the nearer to the estimate.
 `.ci/run` installs what is missing and calls it. It runs the model's
 self-test, checks the committed test cases against their generator, runs
 the splat accumulator's block testbench, runs `signoff run --only
-lock,design,bench,coverage,mutants` at the three levels side by side, proves
+lock,design,bench,coverage,mutants` at the three levels side by side, runs
+the top's design and bench checks with `BGS_LANES` 2, proves
 the retimed RTL against its previous version and the normalizer against
 its frozen form in all three revisions, applies the round and full
 patches and runs the tile's design and bench checks on revisions round
