@@ -8,7 +8,9 @@ layout of ``17_top_rail_and_flat.rst``, whose five ``--release`` runs read
 SIGNOFF PASS, was built in steps at ``868eda6``, ``9f44e1f`` and
 ``1362d1c``, and those runs were made outside ``make``, so it does not
 count. This record is of the
-``make signoff`` run that is to count. It is not finished.
+``make signoff`` run that is to count. Its fourth call, from an empty
+folder, finished it with SIGNOFF PASS at every level and every own check
+passing (the last section).
 
 Calls
 -----
@@ -174,8 +176,7 @@ then the top's own checks and its base and round ``--release`` runs
 the folder is lost, the run begins again from an empty folder: on this
 machine the partitions took 98 minutes and everything up to the top's
 hand-off views 4 h 43 min (22:42 to 03:25), and the top's checks and its
-two ``--release`` runs come after that, so the whole run is longer than
-one working session.
+two ``--release`` runs come after that.
 
 A third call from an empty folder
 ---------------------------------
@@ -212,6 +213,89 @@ On this machine the stages ran about 1.6 times slower than above:
 The working session ended that call at 13:58, in the top's
 ``5_6_fix_round``. The top's stage reports were not read against those
 above, its own checks and its two ``--release`` runs did not start.
-From an empty folder the run needs about 4 h 45 min (above) to 7 h 45 min
-(this machine) to reach the hand-off views, then the top's checks and
-``--release`` runs, so it is longer than one working session.
+
+A fourth call from an empty folder
+----------------------------------
+
+The build folder of the third call was no longer on the machine, so the
+run began again at ``9762468`` (whose stage scripts, RTL, constraints,
+sign-off files and ``.mk`` files are those of ``ff916c9``), in a new empty
+folder, at 01:18 UTC on 2026-12-31, on 15 cores and 47 GB. ``be23272``,
+committed while it ran, adds ``designs/urchin_bgs_lanes2.json`` and
+``signoff/urchin_bgs_lanes2.toml`` and changes ``tests/ci.sh`` and
+``README.md``; ``make signoff`` reads none of them. The stages ran at
+about the speed of the second call:
+
+- tile to ``6_final`` 01:18 to 02:46, unit 01:18 to 02:31, round tile
+  written at 03:11; the same sha256 as above (tile database
+  ``d958ed8e37ab5f2e``, netlist ``04f4d579f3b08a6e``, unit
+  ``5426861b8c976212`` and ``0cee591617f498fa``, round tile database
+  ``2877f2f1ef2f5a35``);
+- the partitions' own checks ended with exit status 0, with the same
+  ``MISS clock_wiring`` line;
+- the partitions' ``--release`` runs, 03:12 to 03:58::
+
+    SIGNOFF PASS bgs_tile-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bgs_splat_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bgs_tile-round: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+- the top, with each stage report reading the same figures as the
+  second call's table above: synthesis 02:48, floorplan 02:48, placement
+  03:01, clock tree and global route 03:07, detailed route 03:36, routed
+  repair 04:22, fix 04:46, fix round 05:12, hold 05:13 (``make
+  top-hold``, beside the round ECO), then ``make top-final`` from 05:13:
+  flat lists and flat fix to 05:42 (107 port paths under 2 ps, 122 cells
+  swapped, 40 clock delay cells and 20 of their hold cells, the 26 cells
+  on the unfed rail moved off, 0 markers; setup +11 ps, hold +5 ps), last
+  hold fix and ``6_final`` at 05:44 (6,645 cells, 994.6 um2, SLVT 6.95%,
+  setup +22 ps at SS, hold +3 ps at FF), hand-off views 05:44 to 05:50.
+
+The top's stages ran once each in this call: each stage script's command
+line appears once in the logs of ``make signoff`` (``build/signoff/``),
+and no database, netlist, parasitics, GDS, view or stamp of any level was
+written after the hand-off views. The top's ``5_6_flat.odb``
+(``6fd94eece66e9c13``), ``6_final.odb`` (``8a6f8520ae12e34a``) and
+``6_final.v`` (``6d7b2dc7f5e97a47``) equal byte for byte the ones of the
+second call, and its GDS picture equals ``runs/top_final.png``.
+
+After the hand-off views, the top's own checks and its base
+``--release`` run (7 cores) started side by side at 05:50. The checks
+ended at 06:04 with exit status 0: scan shift, reset X on both netlists,
+the SLVT share (6.953% of 6,645 cells), the channels in every global
+route with the check's self-test, the floorplan, flat timing in both
+hierarchies with its self-test, and the hand-off views read back
+(``handoff-check: PASS``). Flat timing, in ns:
+
+.. code-block:: text
+
+   base   func  ss   setup +0.004  hold +0.018
+          func  tt   setup +0.086  hold +0.008
+          func  ff   setup +0.128  hold +0.002
+          shift ss   setup +4.554  hold +0.018
+          shift tt   setup +4.654  hold +0.008
+          shift ff   setup +4.714  hold +0.003
+   round  func  ss   setup +0.004  hold +0.018
+          func  tt   setup +0.086  hold +0.008
+          func  ff   setup +0.129  hold +0.002
+          shift ss   setup +4.553  hold +0.018
+          shift tt   setup +4.653  hold +0.008
+          shift ff   setup +4.713  hold +0.003
+
+with no violator at any mode and corner. The round ``--release`` run
+started when the checks ended; the base run ended at 06:37 and the round
+run at 06:50, and ``make signoff`` ended there without error::
+
+    SIGNOFF PASS bgs_tile-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bgs_splat_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bgs_tile-round: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS urchin_bgs-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS urchin_bgs-round: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    own checks: partitions exit status 0, top 0
+
+The whole run took 5 h 32 min in one call (01:18 to 06:50). Its top
+figures from sign-off's reports: setup +20.7 ps at SS, hold +3.0 ps at
+FF, 116,228 cells over all levels (116,268 in round), static IR drop VDD
+1.78% and VSS 2.06%, port skew 28.5 ps, clock-pin slew 21.9 ps, mutants
+100% and 90% in control, coverage 100% of lines and 99.8% of branches,
+0 DRC violations; the partitions' read as in the README's targets table.
+This is the ``make signoff`` run that signs off base and round.

@@ -328,3 +328,14 @@ aside.
      - 994.6 (top's own cells)
      - 6,645
      - 18_clean_signoff.rst
+   * - ``make signoff`` from an empty build folder at ``9762468``, in one call (5 h 32 min); SIGNOFF PASS at all five ``--release`` runs, own checks pass
+     - every level, both revisions
+     - final
+     - +0.022 (sign-off's: +0.0207; flat: +0.004)
+     - 0.000
+     - +0.018 / +0.003 (sign-off's: +0.0030 at FF)
+     - none in any channel, in every global route
+     - 0 router markers, DRC clean
+     - 994.6 (top's own cells)
+     - 6,645
+     - 18_clean_signoff.rst

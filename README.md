@@ -12,8 +12,10 @@ full-range clamp made as a metal-only ECO on the routed round tile.
 
 ![routed top](runs/top_final.png)
 
-The routed top of `runs/17_top_rail_and_flat.rst` (built at `1362d1c`), M2 to M4 from its GDS
-(written by `flow/gds_image.py` under `make top-final`): the four tiles in a
+The routed top of the `make signoff` run at `9762468`
+(`runs/18_clean_signoff.rst`), M2 to M4 from its GDS (written by
+`flow/gds_image.py` under `make top-final`; the same file as that of the
+layout built at `1362d1c`): the four tiles in a
 row along the south edge, each with its eight SRAMs as gaps, the
 splat-and-slice unit north of them at the centre with its eight caches, and
 the top's own logic in the band above, with its slice and splat edge
@@ -21,68 +23,42 @@ registers beside their pins on the east and west edges.
 
 ## Where the design stands
 
-Base and round are not signed off. The requirements count the design as
+Base and round are signed off. The requirements count the design as
 signed off when one `make signoff` run, which rebuilds every level from a
 clean checkout, gives SIGNOFF PASS at every level and the project's own
-checks pass; no such run has finished since the top's RTL changed at
-`ce74687`, where a START that the core takes before a core reset came to
-complete with OKAY, as the Urchin-BGS interface (Start) asks.
+checks pass. `make signoff` at `9762468`, whose stage scripts, RTL,
+constraints, sign-off files and make files are those of `ff916c9`, did so
+in one call from an empty build folder, from 01:18 to 06:50 UTC on
+2026-12-31 on 15 cores and 47 GB (`runs/18_clean_signoff.rst`, "A
+fourth call from an empty folder"). It built every level from the
+committed files, the round tile by its ECO on the routed base tile, and
+the hand-off views of both revisions; no stage was built twice, and no
+stage's output was written after the hand-off views while the top's
+`--release` runs read them.
 
-The last finished layout is the top built at `1362d1c`. `make signoff` at
-`868eda6`, in a build folder that began empty, built the partitions again
-from their committed scripts, the round tile by its ECO, and the top from
-synthesis (`runs/16_start_core_reset.rst`). That top failed sign-off's
-`ir` (VDD 4.51%) and flat timing (func SS setup -16 ps). On the same
-build, the top's flat fix stage then moved the 26 cells off the one rail
-that the top's grid does not reach (the VDD rail of the first row above
-the tiles), clocked the east edge's short port paths' registers later
-within margins, and the last hold fix listed the hold paths that start at
-a register as well (`runs/17_top_rail_and_flat.rst`). The figures below
-come from that layout: the top's stages from `5_6_flat` on were built by
-`make top-final` at `9f44e1f` and `1362d1c`, its main figures recorded by
-`make signoff-record` (`58b79c9`), and the five `--release` runs made
-outside `make` with the commands of `make signoff` at `58b79c9`. Built at
-three commits, that layout does not count as a `make signoff` run.
-
-| level | revision | verdict on the layout of `1362d1c` |
+| level | revision | verdict in that run |
 |---|---|---|
 | `bgs_tile` | base | SIGNOFF PASS, 29 passed (`--release`) |
 | `bgs_splat_slice` | both | SIGNOFF PASS, 29 passed (`--release`) |
 | `bgs_tile` (`signoff/bgs_tile_round.toml`) | round | SIGNOFF PASS, 30 passed, `frozen` included (`--release`) |
 | `urchin_bgs` | base | SIGNOFF PASS, 30 passed (`--release`) |
 | `urchin_bgs` (`-D rev=round`) | round | SIGNOFF PASS, 30 passed (`--release`) |
+| the partitions' own checks (`signoff-checks-partitions`) | base and round | passed (exit status 0), with the round ECO's `MISS clock_wiring` line (`signoff/pending`) |
+| the top's own checks (`signoff-checks-top`) | base and round | passed (exit status 0): scan shift, reset X, SLVT share, channels, floorplan, flat timing met at every mode and corner in both hierarchies, the hand-off views read back |
 
-The top's own checks (`make signoff-checks-top`) passed on that layout,
-flat timing met at every mode and corner in both hierarchies included.
-The partitions' inputs are those of `868eda6`, where their own checks
-passed with the round ECO's `MISS clock_wiring` line (`signoff/pending`).
-
-`make signoff` from an empty build folder is the run that is to count,
-and it has not finished (`runs/18_clean_signoff.rst`). The latest call,
-at `ff916c9` (whose stage scripts, RTL, constraints and sign-off files
-are those of `5e51c05`; `flow/signoff.mk` and `flow/top.mk` changed the
-order of the calls), began at 07:15 UTC on 2026-12-30 in an empty folder
-and stopped with its working session in the top's `5_5_fix`, at 13:58.
-An earlier call at `5e51c05`, in a folder that is no longer on the
-machine, reached the top's own checks, and its top base `--release` run
-read SIGNOFF PASS (30 passed); that call's layout does not carry over.
-The latest call so far:
-
-| item | result of that call |
-|---|---|
-| tile and unit databases and netlists, round tile database (`6_final`) | equal byte for byte (sha256) to those of the layout above; the GDS files, which carry their write dates, were not compared |
-| the partitions' own checks (`signoff-checks-partitions`) | passed (exit status 0), with the round ECO's `MISS clock_wiring` line |
-| `bgs_tile`, `--release` | SIGNOFF PASS, 29 passed |
-| `bgs_splat_slice`, `--release` | SIGNOFF PASS, 29 passed |
-| `bgs_tile` round (`signoff/bgs_tile_round.toml`), `--release` | SIGNOFF PASS, 30 passed |
-| the top's stages | synthesis to `5_4_repair` written, `5_5_fix` written at 13:56; `5_6_fix_round` onwards, `6_final` and the hand-off views not built |
-| the top's own checks, `urchin_bgs` base and round `--release` | not started |
+Its final databases and netlists equal byte for byte those of the
+layout built in steps at `868eda6`, `9f44e1f` and `1362d1c`
+(`runs/17_top_rail_and_flat.rst`), and its GDS picture above is the same
+file. That layout's `--release` runs, made outside `make`, do not count;
+this run's do.
 
 No ECO script or patch is left unused by this layout: the round and full
 ECOs act on the tile, which did not change.
 
 Figures that pass through an SRAM pin rest on the macros' typical-only
-views and are estimates.
+views and are estimates. The figures below are those of that run's
+sign-off reports (`build/signoff/*/report.json`), the flow's reports and
+its own checks, at `9762468`.
 
 | target | specification | base | round | run |
 |---|---|---|---|---|
@@ -169,12 +145,9 @@ Its figures are in `runs/14_release.rst`.
 
 ## Open items and limits of the figures
 
-- Base and round are not signed off: `make signoff` from an empty build
-  folder has not finished. From an empty folder it needs longer than one
-  working session on this machine (the latest call reached the top's
-  `5_5_fix` in 6 h 43 min), so it finishes only where a later call finds
-  the built stages in the same folder (Where the design stands,
-  `runs/18_clean_signoff.rst`).
+- CI runs the top's bench at `BGS_LANES` 2 through the design and bench
+  checks alone; coverage, mutants, gate simulation and the tile's own
+  testbench run with one lane only.
 - The round ECO's route rewired 16 clock nets of the base tile (the roots
   and first levels of its trees), against the specification's frozen
   clock tree; cells and sinks are unchanged (`signoff/pending`, the
@@ -256,7 +229,8 @@ ends in SIGNOFF PASS and every own check passes. With
 ECO, its checks and its runs. A new layout's figures go to
 `runs/signoff.csv` first, by `make signoff-record`, since the command
 compares a `--release` run with that record and writes none itself. The
-run is longer than a working session on 15 cores and 47 GB; a second call
+run took 5 h 32 min in one call on 15 cores and 47 GB
+(`runs/18_clean_signoff.rst`); a second call
 in the same build folder goes on from the stages that are built. `make handoff` writes the hand-off views of every
 level and revision, and `make handoff-check` reads them back (Urchin-BGS
 integration notes).
